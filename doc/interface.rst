@@ -52,24 +52,24 @@ A source may hold valid high with changing data only after a transfer; the block
 Data formats
 ------------
 
-=============  ==========  =========================================================
-port           bits        field
-=============  ==========  =========================================================
-stereo_data    6:0         x
-               12:7        y
-               16+4n:13+4n signed delta for slice n (n = 0 to 7)
-odom_data      15:0        dx, signed, 1/256 cell
-               31:16       dy, signed, 1/256 cell
-               47:32       dtheta, signed, 2^-16 rad
-path_data      5:0         y0
-               9:6         slope, signed, rows per 8 columns
-               12:10       half width in rows
-               15:13       length in words, minus one
-result_data    5:0         x - 64 of the nearest occupied path cell
-               11:6        row of the nearest occupied path cell
-               14:12       lowest occupied slice on the path
-               15          found
-=============  ==========  =========================================================
+=============  ============  =========================================================
+port           bits          field
+=============  ============  =========================================================
+stereo_data    6:0           x
+               12:7          y
+               16+4n:13+4n   signed delta for slice n (n = 0 to 7)
+odom_data      15:0          dx, signed, 1/256 cell
+               31:16         dy, signed, 1/256 cell
+               47:32         dtheta, signed, 2^-16 rad
+path_data      5:0           y0
+               9:6           slope, signed, rows per 8 columns
+               12:10         half width in rows
+               15:13         length in words, minus one
+result_data    5:0           x - 64 of the nearest occupied path cell
+               11:6          row of the nearest occupied path cell
+               14:12         lowest occupied slice on the path
+               15            found
+=============  ============  =========================================================
 
 The specification gives the meaning of each field.
 Results leave in the order of their path requests.
@@ -93,9 +93,10 @@ index    name          kind  reset        fields
 =======  ============  ====  ===========  =============================================================
 0x00     ID            RO    0x4F474D31   identification
 0x01     CTRL          WO    0            bit 0: write 1 to request BIST; reads 0
-0x02     STATUS        RO    0            bit 0 ready (clear pass ended), bit 1 warp active, bit 2 BIST active,
-                                          bit 3 BIST done since the last request, bit 4 debug read done,
-                                          bits 15:8 BIST fail of partition 0 to 7
+0x02     STATUS        RO    0            bit 0 ready (clear pass ended), bit 1 warp active, bit 2 BIST requested
+                                          or running, bit 3 BIST done (cleared when a request is taken), bit 4
+                                          debug read done (cleared by a DEBUG_ADDR write), bits 15:8 BIST fail
+                                          of partition 0 to 7 (valid while bit 3 is 1)
 0x03     THRESHOLD     RW    0            bits 7:0 signed occupancy threshold
 0x04     SATURATION    RW    0x7F80       bits 7:0 signed sat_min, bits 15:8 signed sat_max
 0x05     FRAMES        RO    0            odometry transfers whose warp has ended
@@ -126,8 +127,8 @@ case                                                        outcome
 odometry and evidence in the same cycle                     the evidence is applied after the warp
 odometry and a path request in the same cycle               the path is queried on the warped grid
 evidence transferred one or more cycles before odometry     applied before the warp, and warped with the grid
-path request before odometry, warp arriving mid-request     every query of the request reads the grid before the warp, and its
-                                                            result leaves before the warp starts
+path request before odometry, warp arriving mid-request     every query of the request reads the grid before the warp; its result
+                                                            is computed before the warp starts and may leave after it
 evidence and a path request in the same cycle               the evidence is applied before the path's queries
 evidence transferred before a path request                  applied before the path's queries, however long it waited
 evidence transferred after a path request                   applied after all the path's queries
@@ -140,6 +141,9 @@ BIST request with transfers accepted                        accepted transfers c
                                                             grid
 BIST request during a warp                                  the warp completes first
 debug read with traffic                                     the read waits until the distributor is idle
+second DEBUG_ADDR write while a debug read waits            the address is replaced and one read is made
+CTRL write of 1 while BIST is requested or running          ignored
+BIST request during the clear pass                          BIST starts after the clear pass
 two odometry transfers back to back                         two frames, in order
 ==========================================================  ==================================================================
 
@@ -150,23 +154,25 @@ Resets
 reset             minimum length           what a reset of this domain alone does
 ================  =======================  ===================================================================
 rst_n             16 clk cycles            clears the core: queues, distributor, partitions' pipelines, the
-                                           registers of the core domain, and the clock controllers' shift
-                                           registers; the grid is then cleared by the clear pass (256 cycles
-                                           after the reset reaches the partitions). The register port's
-                                           reg_clk side is not reset.
-reg_rst_n         8 reg_clk cycles         clears the register port's reg_clk side: ``reg_ack`` low, any
-                                           request it holds dropped. The core is not reset, and an access that
-                                           the core has already performed stays performed.
+                                           register file and the clock controllers' shift registers; the grid
+                                           is then cleared by the clear pass (256 cycles after the reset
+                                           reaches the partitions). The register handshake is not reset.
+reg_rst_n         8 reg_clk cycles         clears the register port's handshake on both sides: ``reg_ack`` low,
+                                           any request it holds dropped. The register file and the rest of
+                                           the core are not reset.
 ================  =======================  ===================================================================
 
 The minimum length covers the pin and distribution registers of rst_n (two stages into the partitions), the two-flop synchronizers of the register handshake and the deepest pipeline that a reset clears.
 
-While ``rst_n`` is low, and until the clear pass has ended, every streaming ready is low and ``result_valid`` is low.
+Every streaming ready and ``result_valid`` is low from the second clk edge at which ``rst_n`` is sampled low until the clear pass has ended.
+A transfer at the first or second such edge is discarded by the reset, and a result offered then is withdrawn.
 STATUS bit 0 reads 1 from the end of the clear pass.
 
-A register access during a reset:
+The core side of the register handshake (its request synchronizer and acknowledge flag) is reset by ``reg_rst_n``, synchronized into clk, and not by ``rst_n``.
+A register access during a reset therefore behaves as follows:
 
-- A request raised while ``rst_n`` is low, or pending when it falls, is performed after ``rst_n`` is released, and ``reg_ack`` follows. A write that the core had already performed before the reset is lost to the reset and performed again.
-- While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken. After its release a request is taken once the core has dropped its acknowledge; a request still held high then is performed as a new access.
+- A request raised while ``rst_n`` is low, or pending when it falls, waits and is performed after ``rst_n`` is released, and ``reg_ack`` follows once.
+- A write performed before ``rst_n`` falls is acknowledged once, and the reset then clears its effect.
+- While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken, and the core's acknowledge flag is cleared. An access that the core has already performed stays performed. After the release, a request still held high is performed as a new access.
 
 Both resets may be asserted together in any order; once both have been released for their minimum lengths, the block behaves as after power-up.

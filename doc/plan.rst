@@ -69,7 +69,7 @@ Frame operation
 Transfers on the four streaming ports are valid/ready.
 A frame is an odometry transfer followed by any number of evidence and path-request transfers.
 
-1. When odometry is transferred, every evidence beat and path request transferred before it is completed first: all its updates are written back, all its queries are answered, and the result of every such path request is in the result buffer. Meanwhile the transform is computed.
+1. When odometry is transferred, every evidence beat and path request transferred before it is completed first: all its updates are written back, all its queries are answered, and the result of every such path request is computed and waits in the result queue (it may leave after the warp has started). Meanwhile the transform is computed.
 2. The warp passes run. In each pass every partition reads a 2 x 2-word window of its active buffer and writes one word of the other buffer per word slot, and at the end of the pass the active buffer changes in every partition.
 3. Integration and queries run until the next odometry transfer. Evidence and path requests transferred in the same cycle as the odometry, or later, are applied to the warped grid.
 
@@ -106,8 +106,11 @@ A larger rotation is applied as N passes of equal angle::
     phi = dtheta / N, truncated toward zero
 
 The first pass applies the translation and the rotation phi; the later passes rotate by phi only.
-The first pass reads the original grid, so the translation is taken in the original frame, and the N passes together give c + R(N·phi)(p - c) + (dx, dy), the one-step transform up to the truncation of phi.
-A frame of N passes takes N times the pass time plus the transform setup.
+The first pass reads the original grid, so the translation is taken in the original frame.
+The result of a frame is defined as the N passes applied in turn, each by the pass formulas below with zero outside the grid.
+Their source positions compose to c + R(N·phi)(p - c) + (dx, dy), the one-step transform up to the truncation of phi, but the values do not: each pass interpolates again, and a cell whose source in an intermediate pass falls outside the grid reads zero even where its one-step source lies inside.
+The reference model therefore runs the passes as the hardware does.
+A frame of N passes takes N pass times, a gap of a few cycles between passes for the last write and the buffer change, and the transform setup, which overlaps the drain before the first pass.
 
 Sine and cosine
 ---------------
@@ -120,7 +123,7 @@ The transform setup (``ogm_xform``) computes, with one shared multiplier, in int
     sin_q = phi - ((p3·10923) >> 16)
 
 cos_q and sin_q are signed with 16 fraction bits (18 bits).
-The truncated series is exact to better than 1e-8 for |phi| up to 0.0625 rad; the integer rounding adds up to 2^-16 per term.
+For a magnitude of phi up to 0.0625 rad the truncated series errs by less than 7e-7 for the cosine and 8e-9 for the sine, and the integer results lie within 1.0 unit of 2^-16 (cosine) and 1.2 units (sine) of the true values.
 
 Source positions
 ----------------
@@ -175,7 +178,7 @@ Pass order and throughput
 A pass writes the 1,024 words in order, y from 0 to 63 and within a row w from 0 to 15.
 The warp engine has ``LANES`` lanes (a parameter of ``ogm_slice``, 8 or 4).
 With eight lanes every word takes one cycle and a pass writes its words on 1,024 consecutive cycles.
-With four lanes a word takes two cycles and a pass writes on 2,048 cycles.
+With four lanes a word takes two cycles, a pass takes 2,048 cycles, and its writes lie two cycles apart, so WARP_LAST - WARP_FIRST + 1 is 2,047.
 Every cycle of a pass reads the four window banks of the active buffer and writes at most one bank of the other buffer, so at most five macros are accessed.
 
 Warp pipeline, one register stage each: address generation; macro access; capture of the four bank outputs beside the macros and selection of the source buffer; lane byte selection (four 16:1 byte multiplexers per lane); horizontal interpolation; vertical interpolation with rounding and clamping; destination write.
@@ -229,20 +232,20 @@ Path request
 
 A path request of 16 bits describes a corridor ahead of the vehicle:
 
-============  =========  ==============================================================
-bits          field      meaning
-============  =========  ==============================================================
-5:0           y0         lateral centre row at x = 64
-9:6           slope      signed, rows per 8 columns
-12:10         half_width W, rows on each side of the centre
-15:13         length     words ahead of the vehicle minus one (1 to 8 words)
-============  =========  ==============================================================
+============  ===========  ==============================================================
+bits          field        meaning
+============  ===========  ==============================================================
+5:0           y0           lateral centre row at x = 64
+9:6           slope        signed, rows per 8 columns
+12:10         half width   W, rows on each side of the centre
+15:13         length       words ahead of the vehicle minus one (1 to 8 words)
+============  ===========  ==============================================================
 
 The corridor covers the columns x = 64 to 64 + 8·(length+1) - 1, and at column x its centre row is::
 
     centre(x) = y0 + ((slope·(x - 64)) >> 3)
 
-Cell (x, row) is on the path when |row - centre(x)| ≤ W and 0 ≤ row ≤ 63.
+Cell (x, row) is on the path when row lies within W rows of centre(x) and 0 ≤ row ≤ 63.
 
 Word queries
 ------------
@@ -276,13 +279,16 @@ Debug read
 ----------
 
 A write to the DEBUG_ADDR register reads one column through the query path in raw mode, in which each partition returns the byte of the addressed cell instead of occupied bits.
-The distributor issues the debug read when it is idle (no event queued, no warp, no BIST, and no update or query in flight), and DEBUG_DATA0 and DEBUG_DATA1 then hold the eight slices.
+The distributor issues the debug read when it is idle (clear pass ended, no event queued, no warp, no BIST, and no update or query in flight), and DEBUG_DATA0 and DEBUG_DATA1 then hold the eight slices.
+A DEBUG_ADDR write while a debug read waits replaces its address, and one read is made.
 
 Memory BIST
 ===========
 
 A write of 1 to CTRL bit 0 requests BIST.
-The distributor takes the request once it is idle, as for odometry: every transfer already accepted and any warp are completed first.
+The request enters the order queue at the clk edge at which the core performs the write, and the distributor takes it in that order, as for odometry: every transfer accepted before it and any warp are completed first, and transfers accepted after it wait.
+Its order against beats transferred between ``reg_req`` rising and ``reg_ack`` rising is free.
+BIST starts only after the clear pass has ended, and a request while BIST is requested or running is ignored.
 It then issues nothing to the partitions until every partition reports done; transfers are still accepted while the queues have room, with ready controlled by the same credits.
 
 Each partition runs March C- on buffer 0 and then on buffer 1, four banks in parallel through the same source-buffer selection that the warp uses, with all-zero and all-one words::
@@ -332,33 +338,35 @@ Partition interface
 Every partition input is registered at the partition's pins and every output comes from a register, except ``clk``, ``scan_en`` and ``scan_in``.
 ``scan_en`` is buffered straight to the scan flops, the clock gates and the SRAM wrappers, because a pin register would hold its old value into the first capture or shift edge.
 
-=================  =====  ===========  ===========================================================
-port               dir    width        meaning
-=================  =====  ===========  ===========================================================
-clk                in     1            core clock (``scan_clk`` in shift mode)
-rst_n              in     1            synchronous reset, active low
-upd_valid          in     1            an update is issued
-upd_x, upd_y       in     7, 6         column of the update
-upd_delta          in     4            signed delta of this partition's slice
-qry_valid          in     1            a query is issued
-qry_row, qry_word  in     6, 4         word of the query
-qry_raw            in     1            raw debug read: return the byte of cell qry_col
-qry_col            in     3            cell of the raw read
-qry_occ            out    8            occupied bits (or the raw byte)
-qry_occ_valid      out    1            qry_occ is valid, five cycles after qry_valid at the pins
-warp_start         in     1            start one warp pass with the parameters below
-warp_origin_x/y    in     26, 26       origin_x and origin_y, held during the pass
-warp_cos, warp_sin in     18, 18       cos_q and sin_q, held during the pass
-warp_done          out    1            one-cycle pulse after the pass's last write and the buffer change
-clear_done         out    1            high once the clear pass after reset has ended
-cfg_threshold      in     8            THRESHOLD
-cfg_sat_min/max    in     8, 8         saturation limits
-bist_start         in     1            start BIST
-bist_done          out    1            high from the end of BIST to the next start or reset
-bist_fail          out    1            a read differed; valid while bist_done is high
-scan_en            in     1            scan shift enable
-scan_in, scan_out  in/out 2, 2         two scan chains
-=================  =====  ===========  ===========================================================
+=================  ======  ===========  ===========================================================
+port               dir     width        meaning
+=================  ======  ===========  ===========================================================
+clk                in      1            core clock (``scan_clk`` in shift mode)
+rst_n              in      1            synchronous reset, active low
+upd_valid          in      1            an update is issued
+upd_x, upd_y       in      7, 6         column of the update
+upd_delta          in      4            signed delta of this partition's slice
+qry_valid          in      1            a query is issued
+qry_row, qry_word  in      6, 4         word of the query
+qry_raw            in      1            raw debug read: return the byte of cell qry_col
+qry_col            in      3            cell of the raw read
+qry_occ            out     8            occupied bits (or the raw byte)
+qry_occ_valid      out     1            qry_occ is valid, four cycles after qry_valid at the pins
+warp_start         in      1            start one warp pass with the parameters below
+warp_origin_x/y    in      26, 26       origin_x and origin_y, held during the pass
+warp_cos/sin       in      18, 18       cos_q and sin_q, held during the pass
+warp_write         out     1            copy of the destination write enable, high in the cycle before each
+                                        edge at which the pass writes a word
+warp_done          out     1            one-cycle pulse after the pass's last write and the buffer change
+clear_done         out     1            high once the clear pass after reset has ended
+cfg_threshold      in      8            THRESHOLD
+cfg_sat_min/max    in      8, 8         saturation limits
+bist_start         in      1            start BIST
+bist_done          out     1            high from the end of BIST to the next start or reset
+bist_fail          out     1            a read differed; valid while bist_done is high
+scan_en            in      1            scan shift enable
+scan_in, scan_out  in/out  2, 2         two scan chains
+=================  ======  ===========  ===========================================================
 
 At most one of upd_valid and qry_valid is high in a cycle, and neither is high during a warp pass, BIST or the clear pass.
 
