@@ -1,0 +1,42 @@
+module ogm_test (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic scan_clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic scan_en,
+  input  logic test_atspeed,
+  output logic core_clk,
+  output logic register_clk
+);
+
+  logic register_reset_n;
+
+  ogm_occ u_core_occ (
+    .func_clk    (clk),
+    .scan_clk    (scan_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .test_atspeed(test_atspeed),
+    .out_clk     (core_clk)
+  );
+
+  // core reset into the register clock controller
+  ogm_sync u_register_reset_sync (
+    .clk(reg_clk),
+    .d  (rst_n),
+    .q  (register_reset_n)
+  );
+
+  ogm_occ u_register_occ (
+    .func_clk    (reg_clk),
+    .scan_clk    (scan_clk),
+    .rst_n       (register_reset_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .test_atspeed(test_atspeed),
+    .out_clk     (register_clk)
+  );
+
+endmodule
