@@ -104,7 +104,7 @@ Bench runs are those of ``tb/ogm_tb.sv``, selected with ``+test=NAME``.
    * - SR-8
      - ``rst_n`` is first sampled low at edge e by the top's port register, and a ready register that it resets is cleared at edge e+1. A beat offered at edge e+1 is transferred while the logic behind the port is in reset and is then lost, although the interface says that every ready is low while ``rst_n`` is low. ``reg_ack`` lags ``reg_rst_n`` in the same way.
      - serious
-     - Ready and ``result_valid`` are low from the second edge at which ``rst_n`` is sampled low, and a transfer at the first or second such edge is discarded (interface, Resets).
+     - The port registers take ``rst_n`` from the pin, so ready and ``result_valid`` are low from the first edge at which ``rst_n`` is sampled low, and a transfer at that edge is discarded (interface, Resets).
      - ``+test=resets``
    * - SR-9
      - The core performs a THRESHOLD write and raises its acknowledge, and ``rst_n`` clears that acknowledge two cycles later. A reg_clk edge falls in that 2 ns pulse in about two of five phases, so ``reg_ack`` rises and the requester drops ``reg_req``. With a reset longer than about 35 ns the write is then lost and not performed again, contrary to the interface, and with a shorter one ``reg_ack`` can pulse a second time.
@@ -136,3 +136,8 @@ Bench runs are those of ``tb/ogm_tb.sv``, selected with ``+test=NAME``.
      - minor
      - The result is computed on the grid before the warp and may leave after the warp has started, in both documents (Frame operation, interface Requests that meet).
      - ``+test=ordering``
+   * - SR-15
+     - The plan puts integration, query, control and BIST in the upper strips beside the macro block. The capture registers sit in the channels, so the path from a capture register through the bypass multiplexer and saturating add to M crosses about 100 um; the first placement with that fence missed setup by 16.8 ps on it.
+     - serious
+     - These units are placed unfenced beside the channels, and the upper strips stay sparse (Floorplan, Partition).
+     - floorplan check, placed timing

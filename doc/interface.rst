@@ -164,8 +164,8 @@ reg_rst_n         8 reg_clk cycles         clears the register port's handshake 
 
 The minimum length covers the pin and distribution registers of rst_n (two stages into the partitions), the two-flop synchronizers of the register handshake and the deepest pipeline that a reset clears.
 
-Every streaming ready and ``result_valid`` is low from the second clk edge at which ``rst_n`` is sampled low until the clear pass has ended.
-A transfer at the first or second such edge is discarded by the reset, and a result offered then is withdrawn.
+Every streaming ready and ``result_valid`` is low from the first clk edge at which ``rst_n`` is sampled low until the clear pass has ended.
+A transfer at that edge is discarded by the reset, and a result offered then is withdrawn.
 STATUS bit 0 reads 1 from the end of the clear pass.
 
 The core side of the register handshake (its request synchronizer and acknowledge flag) is reset by ``reg_rst_n``, synchronized into clk, and not by ``rst_n``.

@@ -181,7 +181,9 @@ With eight lanes every word takes one cycle and a pass writes its words on 1,024
 With four lanes a word takes two cycles, a pass takes 2,048 cycles, and its writes lie two cycles apart, so WARP_LAST - WARP_FIRST + 1 is 2,047.
 Every cycle of a pass reads the four window banks of the active buffer and writes at most one bank of the other buffer, so at most five macros are accessed.
 
-Warp pipeline, one register stage each: address generation; macro access; capture of the four bank outputs beside the macros and selection of the source buffer; lane byte selection (four 16:1 byte multiplexers per lane); horizontal interpolation; vertical interpolation with rounding and clamping; destination write.
+Warp pipeline, one register stage each: address generation; macro access; capture of the four bank outputs beside the macros and selection of the source buffer; lane byte selection (four 16:1 byte multiplexers per lane) with the differences between neighbouring cells; the two partial sums of the bilinear form; the final sum with rounding and clamping; destination write.
+The lane evaluates the interpolation in the expanded form a·256 + (b-a)·16·fx + (c-a)·16·fy' + (d-c-b+a)·fx·fy', which is equal to the nested form above in exact integers and splits evenly over two stages.
+The origin sum of the window row takes one more cycle when a pass starts, so the first destination write follows ``warp_start`` at the pins by ten cycles.
 The bank outputs are registered before they fan out to the lanes, because the wiring from the macros across the partition does not fit in the cycle after the macro's access time.
 
 Integration
@@ -369,6 +371,9 @@ scan_in, scan_out  in/out  2, 2         two scan chains
 =================  ======  ===========  ===========================================================
 
 At most one of upd_valid and qry_valid is high in a cycle, and neither is high during a warp pass, BIST or the clear pass.
+The warp parameters at the pins lie in the range that the transform setup produces: 0 < warp_cos ≤ 65,536 and the magnitude of warp_sin at most 4,096.
+The partition relies on it, keeping lane x positions modulo 2^20 and comparing window rows modulo 8.
+The clear pass is run by the BIST engine as its first March element (up, write 0) on buffer 0.
 
 Clocks and modes
 ================
@@ -426,7 +431,8 @@ In each row, buffer 0 bank k (MY) and buffer 1 bank k (R0) face each other acros
 Each channel holds the capture registers of its banks, the 2:1 selection of the source buffer and the hold buffers of the macro inputs, so 64 bits leave each pair toward the lanes.
 
 Below the block a full-width band holds the warp lanes, which also take the lower part of the two strips beside the block.
-Integration, query, control and BIST take the upper part of the strips.
+Integration, query, control and BIST sit in the lower strips beside the channels, close to the capture registers that feed them, and are not fenced.
+The upper strips stay sparse: a first placement that fenced these units there put about 100 um of wire into the one-cycle path from a capture register to the modify register M and missed setup by 17 ps.
 The pin registers lie along the south edge.
 No region is planned above 60% cell density; the floorplan script states each region's area.
 

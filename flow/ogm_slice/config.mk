@@ -1,0 +1,60 @@
+export DESIGN_NAME = ogm_slice
+export DESIGN_NICKNAME = ogm_slice
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SLICE_FLOW_DIR = $(PROJECT_ROOT)/flow/ogm_slice
+export WORK_HOME ?= $(PROJECT_ROOT)/build/ogm_slice
+
+# sources
+SLICE_MODULES = ogm_slice ogm_slice_ctrl ogm_warp ogm_warp_lane ogm_integ ogm_query \
+                ogm_banks ogm_bist ogm_sram ogm_clock_gate
+export VERILOG_FILES = $(foreach module,$(SLICE_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_slice_func.sdc
+export SLICE_SDC_FILE = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# synthesis
+# LVT comes first, so flops and clock buffers are LVT; SLVT is left to the
+# gate sizer. DFFHQx4 has no scan twin and goes into DONT_USE_CELLS on the
+# make command line, because the platform overwrites that list.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+# The core is sized from the first synthesis: 3,417 um2 of cells after the
+# scan swap, a fifth more for the clock tree and repair, about 100 um2 of
+# taps and 5,618 um2 of macros fill 53% of 172.8 x 108.0 um (1.6:1).
+# The core's top lies on both the row grid and the macros' 0.048 um pin
+# grid, so the macro block can be flush with it.
+export CORE_AREA = 1.35 2.16 174.15 110.16
+export DIE_AREA = 0 0 175.5 112.32
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/placed_checks.tcl
