@@ -1,5 +1,37 @@
 include = "signoff/ogm_slice.limits.toml"
 design = "designs/ogm_slice.json"
 
+# partition port budgets, from the top's share of the spine: its register,
+# up to 400 um of repeated wire and the far register's setup
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ogm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/ogm_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into two chains after global placement"
