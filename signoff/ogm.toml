@@ -2,8 +2,23 @@ include = "signoff/ogm.limits.toml"
 design = "designs/ogm.json"
 patience = 4
 
+[vars]
+slice_views = "build/ogm/slice/results/asap7/ogm_slice/base"
+
+# the scan clock controllers' capture enables are clocked by scan_clk in
+# every mode, so func times them too
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
+
 [[macro]]
 name = "fakeram_256x64"
+
+[[macro]]
+name = "ogm_slice"
+lef = "$slice_views/ogm_slice.lef"
 
 [[mode]]
 name = "func"
