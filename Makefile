@@ -14,9 +14,9 @@ UNCHANGED = scripts/unchanged.sh
 
 RTL = $(wildcard rtl/*.sv)
 SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc Makefile
-TOP_INPUTS = $(SLICE_INPUTS) flow/ogm scripts/bumps.py
+TOP_INPUTS = $(SLICE_INPUTS) flow/ogm
 
-.PHONY: all ci bench bench-slice bench-top slice-place top-place early early-slice early-top \
+.PHONY: all ci bench bench-slice bench-top mutants slice-place slice-views top-synth top-place early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
 all: slice-place top-place
@@ -32,7 +32,8 @@ bench-top:
 	signoff run signoff/ogm.toml --only lock,design,bench --out build/signoff/ogm.bench
 
 mutants:
-	signoff run signoff/ogm.toml --only mutants --out build/signoff/ogm.mutants
+	signoff run signoff/ogm.toml --only mutants,coverage --out build/signoff/ogm.mutants
+	signoff run signoff/ogm_slice.toml --only mutants,coverage --out build/signoff/ogm_slice.mutants
 
 # partition through placement
 
@@ -45,13 +46,33 @@ slice-place:
 	  $(UNCHANGED) record $(STAMPS)/slice-place $(SLICE_INPUTS); \
 	fi
 
+# partition abstract and timing views, one corner per session
+# The views are written from the placed partition until the routed one exists,
+# from its SDC without set_driving_cell, and the abstract's M6 bands are opened
+# again for the top's buses.
+
+SLICE_VIEWS = build/ogm/slice/results/asap7/ogm_slice/base
+SLICE_ABSTRACT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk WORK_HOME=$(CURDIR)/build/ogm/slice ABSTRACT_SOURCE=3_place
+
+slice-views: slice-place
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/3_place.odb
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_VIEWS)/3_place.sdc
+	$(SLICE_ABSTRACT) CORNERS=slow do-generate_abstract
+	$(SLICE_ABSTRACT) CORNERS=fast do-generate_abstract
+	SLICE_VIEWS=$(SLICE_VIEWS) ABSTRACT_SOURCE=3_place openroad -no_init -exit flow/ogm/abstract_bands.tcl
+
 # top through placement
+
+top-synth: slice-views
+	rm -rf build/ogm/logs build/ogm/objects build/ogm/reports build/ogm/results
+	$(TOP_FLOW) synth
 
 top-place: slice-place
 	@if $(UNCHANGED) check $(STAMPS)/top-place $(TOP_INPUTS) && [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  echo "top-place: inputs unchanged"; \
 	else \
-	  rm -rf build/ogm/logs build/ogm/objects build/ogm/reports build/ogm/results && \
+	  $(MAKE) top-synth && \
 	  $(TOP_FLOW) place && \
 	  $(UNCHANGED) record $(STAMPS)/top-place $(TOP_INPUTS); \
 	fi
@@ -63,8 +84,8 @@ early: early-slice early-top
 early-slice: slice-place
 	signoff run signoff/ogm_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ogm_slice.early
 
-early-top:
-	signoff run signoff/ogm.toml --early $(TOP_RESULTS)/1_synth.v --out build/signoff/ogm.early
+early-top: top-synth
+	signoff run signoff/ogm.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ogm.early
 
 # floorplan and scan targets
 
@@ -76,7 +97,7 @@ check-floorplan-bad: slice-place
 
 # continuous integration
 
-ci: bench slice-place check-floorplan check-floorplan-bad early
+ci: bench mutants slice-place check-floorplan check-floorplan-bad early
 
 clean:
 	rm -rf build/ogm_slice build/ogm build/signoff $(STAMPS)

@@ -79,7 +79,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/ogm_model.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "ogm_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -38,6 +38,7 @@ module ogm (
   logic core_reset_n;
   logic slice_reset_n;
   logic handshake_reset_n;
+  logic port_reset_n;
 
   logic accept_enable;
   logic stereo_take;
@@ -144,7 +145,7 @@ module ogm (
   // register handshake reset, core side
   ogm_sync u_handshake_reset_sync (
     .clk(core_clk),
-    .d  (reg_rst_n),
+    .d  (port_reset_n),
     .q  (handshake_reset_n)
   );
 
@@ -321,6 +322,7 @@ module ogm (
   ogm_reg_cdc u_reg_cdc (
     .clk           (register_clk),
     .reg_rst_n     (reg_rst_n),
+    .port_reset_n  (port_reset_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),

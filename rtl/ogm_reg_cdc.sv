@@ -1,6 +1,7 @@
 module ogm_reg_cdc (
   input  logic        clk,
   input  logic        reg_rst_n,
+  output logic        port_reset_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -31,6 +32,8 @@ module ogm_reg_cdc (
   always_ff @(posedge clk) begin
     reset_n <= reg_rst_n;
   end
+
+  assign port_reset_n = reset_n;
 
   ogm_sync u_ack_sync (
     .clk(clk),

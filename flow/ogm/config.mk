@@ -1,0 +1,57 @@
+export DESIGN_NAME = ogm
+export DESIGN_NICKNAME = ogm
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export OGM_FLOW_DIR = $(PROJECT_ROOT)/flow/ogm
+export WORK_HOME ?= $(PROJECT_ROOT)/build/ogm
+
+# partition views
+# generate_abstract writes the abstract and timing views of ogm_slice from
+# the partition's database, one corner per session, and abstract_bands.tcl
+# then reopens the partition's M6 bands in the abstract.
+export SLICE_VIEWS ?= $(WORK_HOME)/slice/results/asap7/ogm_slice/base
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ogm_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ogm_slice_slow.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(OGM_FLOW_DIR)/layer_rc.tcl
+
+# sources
+# ogm_slice is left out: synthesis takes it from its liberty view as a black
+# box, and its RTL would pull in the partition's modules and macros.
+TOP_MODULES = ogm ogm_test ogm_occ ogm_clock_mux ogm_clock_gate ogm_sync ogm_distrib \
+              ogm_xform ogm_path ogm_reduce ogm_reg_cdc ogm_regs
+export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_func.sdc
+
+# synthesis
+# The same settings as the partition's: LVT first for flops and clock
+# buffers, and DFFHQx4 in DONT_USE_CELLS on the make command line.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(OGM_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(OGM_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(OGM_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(OGM_FLOW_DIR)/pdn_bands.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(OGM_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(OGM_FLOW_DIR)/release_regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(OGM_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M3 M5
+export PLACE_DENSITY = 0.55
