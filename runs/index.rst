@@ -12,6 +12,7 @@ level          commit     stage reached   WNS      TNS       hold    overflow  D
 ogm_slice      (a)        placed          -16.8    -196.9    --      --        --     3,594            slice_regions.rst
 ogm_slice      84d1cc3    placed          +138.8   0         --      --        --     3,594            slice_regions.rst
 ogm            (b)        placed          -1043.6  -1043.6   --      --        --     1,721 (top own)  top_place.rst
+ogm            78b60aa    placed          +28.4    0         --      --        --     --               top_place.rst
 =============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.

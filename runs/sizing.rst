@@ -18,8 +18,7 @@ SLVT share of cells               30.9%       33.4%
 With eight lanes the partition lies within 2% of the requirement's estimate of 27,000 cells without buffers and ties, so ``LANES`` stays at 8 and a warp pass takes 1,024 cycles.
 A generic Yosys count of the same RTL gave 29,328 cells with eight lanes and 17,674 with four, so four lanes would fall a third below the estimate.
 
-The top's own logic came out smaller than its estimate of 14,000 cells: a generic Yosys count gave 6,944 cells with the partitions as black boxes, about half of the estimate.
+The top's own logic mapped to 12,992 ASAP7 cells in the top flow's synthesis (partitions as black boxes), 7% under the estimate of 14,000; a generic Yosys count had given 6,944.
 Nothing was added to close that gap.
-Its ASAP7 count is taken from the top flow's synthesis in top_place.rst.
 
 The locked limits give ``cells`` as 54,000 for the partition and 28,000 for the top, twice the requirement's estimates, so the size check does not bind at these counts.

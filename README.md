@@ -15,11 +15,11 @@ Both levels are placed; clock tree, routing, GDS and the sign-off run are the ne
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | partition placed: +138.8 ps setup WNS, TNS 0 (ideal clocks) | runs/slice_regions.rst, commit 84d1cc3 |
-| | | top placed: see runs/index.rst | runs/top_place.rst |
+| | | top placed: +28.4 ps worst slack, TNS 0 (ideal clocks, partition views from its placement) | runs/top_place.rst, commit 78b60aa |
 | warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload`, signoff bench, commit f2f8721 |
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
 | partition cells | about 27,000 | 26,641 without buffers and ties (28,500 with), `LANES` = 8 | runs/sizing.rst |
-| top cells of its own | about 14,000 | about 7,000 (generic count, partitions as black boxes) | runs/sizing.rst |
+| top cells of its own | about 14,000 | 12,992 after synthesis, 13,237 placed | runs/top_place.rst |
 | SLVT share | at most 35% of cells | 28.9% in the placed partition | runs/slice_regions.rst |
 | partition utilization | 53% | 49.9% placed, before the tree and repair | runs/slice_regions.rst |
 | hold at the fast corner, static IR drop, DRC, LVS | sign-off | not yet run | |
