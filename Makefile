@@ -10,16 +10,18 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm/config.mk
 SLICE_RESULTS = build/ogm_slice/results/asap7/ogm_slice/base
 TOP_RESULTS = build/ogm/results/asap7/ogm/base
 STAMPS = build/stamps
-UNCHANGED = scripts/unchanged.sh
+UNCHANGED = bash scripts/unchanged.sh
 
 RTL = $(wildcard rtl/*.sv)
 SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc Makefile
 TOP_INPUTS = $(SLICE_INPUTS) flow/ogm
 
-.PHONY: all ci bench bench-slice bench-top mutants slice-place slice-views top-synth top-place early early-slice early-top \
+.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-views top-synth top-place early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
 all: slice-place top-place
+
+include tests/own_checks.mk
 
 # function
 
@@ -97,7 +99,11 @@ check-floorplan-bad: slice-place
 
 # continuous integration
 
-ci: bench mutants slice-place check-floorplan check-floorplan-bad early
+own: fourstate fourstate-bad query-latency query-latency-bad vt-mix vt-mix-bad
+
+vt-mix vt-mix-bad: slice-place
+
+ci: bench mutants slice-place check-floorplan check-floorplan-bad early own
 
 clean:
-	rm -rf build/ogm_slice build/ogm build/signoff $(STAMPS)
+	rm -rf build/ogm_slice build/ogm build/signoff build/own $(STAMPS)

@@ -52,7 +52,10 @@ module ogm_integ (
   assign hit_3     = m_valid & (m_index == input_index);
   assign in_flight = hit_1 | hit_2 | hit_3;
 
-  assign read_enable  = {3'b000, update_valid & ~in_flight} << {update_y[0], update_x[3]};
+  // enables are decoded per bank, so an unknown index with no valid gives 0
+  for (genvar bank = 0; bank < 4; bank++) begin : g_read_enable
+    assign read_enable[bank] = update_valid & ~in_flight & ({update_y[0], update_x[3]} == 2'(bank));
+  end
   assign read_address = {update_y[5:1], update_x[6:4]};
 
   // macro access stage
@@ -161,7 +164,9 @@ module ogm_integ (
     w2_word <= w1_word;
   end
 
-  assign write_enable  = {3'b000, m_valid} << {m_index[4], m_index[0]};
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write_enable
+    assign write_enable[bank] = m_valid & ({m_index[4], m_index[0]} == 2'(bank));
+  end
   assign write_address = {m_index[9:5], m_index[3:1]};
   assign write_data    = m_word;
 

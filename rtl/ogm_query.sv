@@ -14,7 +14,9 @@ module ogm_query (
   output logic             occupied_valid
 );
 
-  assign read_enable  = {3'b000, query_valid} << {query_row[0], query_word[0]};
+  for (genvar bank = 0; bank < 4; bank++) begin : g_read_enable
+    assign read_enable[bank] = query_valid & ({query_row[0], query_word[0]} == 2'(bank));
+  end
   assign read_address = {query_row[5:1], query_word[3:1]};
 
   // macro access and capture stages
