@@ -20,15 +20,16 @@ Both levels are placed; clock tree, routing, GDS and the sign-off run are the ne
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
 | partition cells | about 27,000 | 26,641 without buffers and ties (28,500 with), `LANES` = 8 | runs/sizing.rst |
 | top cells of its own | about 14,000 | 12,992 after synthesis, 13,237 placed | runs/top_place.rst |
-| SLVT share | at most 35% of cells | 28.9% in the placed partition | runs/slice_regions.rst |
+| SLVT share | at most 35% of cells | 28.85% in the placed partition, 13.75% of the top's own cells | runs/own_checks.rst |
 | partition utilization | 53% | 49.9% placed, before the tree and repair | runs/slice_regions.rst |
+| query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
 | hold at the fast corner, static IR drop, DRC, LVS | sign-off | not yet run | |
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, scan swap and two chains through placement; the top's floorplan with the eight instances through placement; the early constraint check at both levels.
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, scan swap and two chains through placement; the top's floorplan with the eight instances through placement; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency (runs/own_checks.rst).
 
-Open: clock trees, routing, GDS, partition views for the final database, the top's bump-fed grid in sign-off, the whole `signoff run` at both levels, and the project's own scripts for scan shift, four-state simulation, BIST on the netlists, flat timing, per-instance IR maps and query latency.
+Open: clock trees, routing, GDS, partition views for the final database, the top's bump-fed grid in sign-off, the whole `signoff run` at both levels, and the project's own scripts that need final netlists: scan shift, BIST on the netlists, flat timing and per-instance IR maps.
 Mutant survivors are listed in runs/bench.rst.
 
 ## Tools
