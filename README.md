@@ -45,7 +45,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check (and its bad-input case), and `signoff run --early` on the placed partition and on the top's netlist.
+It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks (four-state reset, Vt mix, query latency), each own check also on its bad input.
 
 Other targets: `make slice-place`, `make top-place`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
