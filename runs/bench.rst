@@ -46,4 +46,4 @@ A version of the bench with stricter register-port checks (read data held while 
 Six of the thirty mutants of the top's draw survived, two more than before, both in the warp lanes (``rtl/ogm_warp_lane.sv:82``, a column bit of the odd-row byte select, and ``rtl/ogm_warp_lane.sv:26``, a bit of a lane's x offset).
 The random pacing of register accesses moved the traffic, so the grid content that had exposed these two no longer did.
 The bench went back to its earlier register checks; the stricter version stays in the history and needs warp content that exposes every lane's column and offset bits before it returns.
-With the current RTL the partition's draw also has a survivor in ``rtl/ogm_integ.sv:53`` (``in_flight`` stuck at 0, so an update in flight reads its bank as well), which no run shows.
+With the stricter bench the partition's draw also showed a survivor in ``rtl/ogm_integ.sv:53`` (``in_flight`` stuck at 0, so an update in flight reads its bank as well), which no run exposed.
