@@ -1,9 +1,4 @@
-FLOW_HOME ?= /opt/orfs/flow
-CORES ?= 8
-export TMPDIR = /tmp
-
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(CORES) DONT_USE_CELLS='$(DONT_USE)'
+include flow/orfs.mk
 SLICE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm/config.mk
 
@@ -13,13 +8,12 @@ STAMPS = build/stamps
 UNCHANGED = bash scripts/unchanged.sh
 
 RTL = $(wildcard rtl/*.sv)
-SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc Makefile
-TOP_INPUTS = $(SLICE_INPUTS) flow/ogm
+SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc flow/orfs.mk
 
-.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-views top-synth top-place early early-slice early-top \
+.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
-all: slice-place top-place
+all: top-final
 
 include tests/own_checks.mk
 
@@ -48,36 +42,76 @@ slice-place:
 	  $(UNCHANGED) record $(STAMPS)/slice-place $(SLICE_INPUTS); \
 	fi
 
-# partition abstract and timing views, one corner per session
-# The views are written from the placed partition until the routed one exists,
-# from its SDC without set_driving_cell, and the abstract's M6 bands are opened
-# again for the top's buses.
+# partition clock tree, routing, fill and GDS
 
-SLICE_VIEWS = build/ogm/slice/results/asap7/ogm_slice/base
-SLICE_ABSTRACT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk WORK_HOME=$(CURDIR)/build/ogm/slice ABSTRACT_SOURCE=3_place
+slice-final: slice-place
+	@if $(UNCHANGED) check $(STAMPS)/slice-final $(SLICE_INPUTS) && [ -f $(SLICE_RESULTS)/6_final.gds ]; then \
+	  echo "slice-final: inputs unchanged"; \
+	else \
+	  $(SLICE_FLOW) finish && \
+	  $(UNCHANGED) record $(STAMPS)/slice-final $(SLICE_INPUTS); \
+	fi
+
+# placed partition views
+# The top's early checks run on a top synthesized against views of the
+# placed partition, so that CI needs no routed partition. They are written
+# one corner per session from its SDC without set_driving_cell, and the
+# abstract's M6 bands are opened again for the top's buses.
+
+EARLY_HOME = build/ogm_early
+PLACED_VIEWS = $(EARLY_HOME)/slice/results/asap7/ogm_slice/base
+SLICE_ABSTRACT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk WORK_HOME=$(CURDIR)/$(EARLY_HOME)/slice ABSTRACT_SOURCE=3_place
 
 slice-views: slice-place
-	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/3_place.odb
-	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(SLICE_VIEWS)/3_place.sdc
+	mkdir -p $(PLACED_VIEWS)
+	cp $(SLICE_RESULTS)/3_place.odb $(PLACED_VIEWS)/3_place.odb
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/3_place.sdc > $(PLACED_VIEWS)/3_place.sdc
 	$(SLICE_ABSTRACT) CORNERS=slow do-generate_abstract
 	$(SLICE_ABSTRACT) CORNERS=fast do-generate_abstract
-	SLICE_VIEWS=$(SLICE_VIEWS) ABSTRACT_SOURCE=3_place openroad -no_init -exit flow/ogm/abstract_bands.tcl
+	$(SLICE_ABSTRACT) CORNERS=typical do-generate_abstract
+	SLICE_VIEWS=$(PLACED_VIEWS) ABSTRACT_SOURCE=3_place openroad -no_init -exit flow/ogm/abstract_bands.tcl
 
-# top through placement
+# routed partition views
+# The abstract and the timing views of the routed partition, each corner in
+# a session of its own and from an SDC without a driving cell on the clock.
 
-top-synth: slice-views
-	rm -rf build/ogm/logs build/ogm/objects build/ogm/reports build/ogm/results
-	$(TOP_FLOW) synth
+SLICE_FINAL_VIEWS = build/ogm_slice/views
+SLICE_RUN = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk run
 
-top-place: slice-place
-	@if $(UNCHANGED) check $(STAMPS)/top-place $(TOP_INPUTS) && [ -f $(TOP_RESULTS)/3_place.odb ]; then \
-	  echo "top-place: inputs unchanged"; \
+slice-final-views: slice-final
+	@if $(UNCHANGED) check $(STAMPS)/slice-final-views $(SLICE_INPUTS) && [ -f $(SLICE_FINAL_VIEWS)/ogm_slice_typical.lib ]; then \
+	  echo "slice-final-views: inputs unchanged"; \
 	else \
-	  $(MAKE) top-synth && \
-	  $(TOP_FLOW) place && \
-	  $(UNCHANGED) record $(STAMPS)/top-place $(TOP_INPUTS); \
+	  rm -rf $(SLICE_FINAL_VIEWS) && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/abstract.tcl RUN_LOG_NAME_STEM=7_abstract && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_slow VIEW_CORNER=slow && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_fast VIEW_CORNER=fast && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_typical VIEW_CORNER=typical && \
+	  for view in ogm_slice.lef ogm_slice_slow.lib ogm_slice_fast.lib ogm_slice_typical.lib; do \
+	    test -s $(SLICE_FINAL_VIEWS)/$$view || { echo "slice-final-views: no $$view"; exit 1; }; \
+	  done && \
+	  $(UNCHANGED) record $(STAMPS)/slice-final-views $(SLICE_INPUTS); \
 	fi
+
+# top on the routed partition views
+
+TOP_INPUTS = $(SLICE_INPUTS) flow/ogm
+
+top-final: slice-final-views
+	@if $(UNCHANGED) check $(STAMPS)/top-final $(TOP_INPUTS) && [ -f $(TOP_RESULTS)/6_final.gds ]; then \
+	  echo "top-final: inputs unchanged"; \
+	else \
+	  rm -rf build/ogm && \
+	  $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(SLICE_FINAL_VIEWS) finish && \
+	  $(UNCHANGED) record $(STAMPS)/top-final $(TOP_INPUTS); \
+	fi
+
+# bump feed points for the top's supply analysis
+# The generated file is committed, because signoff reads it from signoff/.
+
+top-sources: top-final
+	TOP_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_FILE=signoff/ogm.sources.toml \
+	  openroad -no_init -exit scripts/bumps.tcl
 
 # constraints before routing
 
@@ -86,8 +120,11 @@ early: early-slice early-top
 early-slice: slice-place
 	signoff run signoff/ogm_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ogm_slice.early
 
-early-top: top-synth
-	signoff run signoff/ogm.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ogm.early
+early-top: slice-views
+	rm -rf $(EARLY_HOME)/logs $(EARLY_HOME)/objects $(EARLY_HOME)/reports $(EARLY_HOME)/results
+	$(TOP_FLOW) WORK_HOME=$(CURDIR)/$(EARLY_HOME) SLICE_VIEWS=$(CURDIR)/$(PLACED_VIEWS) synth
+	signoff run signoff/ogm.toml -D slice_views=$(PLACED_VIEWS) --early $(EARLY_HOME)/results/asap7/ogm/base/1_2_yosys.v \
+	  --out build/signoff/ogm.early
 
 # floorplan and scan targets
 
@@ -106,4 +143,4 @@ vt-mix vt-mix-bad: slice-place
 ci: bench mutants slice-place check-floorplan check-floorplan-bad early own
 
 clean:
-	rm -rf build/ogm_slice build/ogm build/signoff build/own $(STAMPS)
+	rm -rf build/ogm_slice build/ogm build/ogm_early build/signoff build/own $(STAMPS)

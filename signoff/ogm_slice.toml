@@ -35,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into two chains after global placement"
+
+[files]
+synth = "build/ogm_slice/results/asap7/ogm_slice/base/1_2_yosys.v"
+odb = "build/ogm_slice/results/asap7/ogm_slice/base/6_final.odb"
+gds = "build/ogm_slice/results/asap7/ogm_slice/base/6_final.gds"

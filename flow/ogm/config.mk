@@ -29,6 +29,7 @@ TOP_MODULES = ogm ogm_test ogm_occ ogm_clock_mux ogm_clock_gate ogm_sync ogm_dis
 export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_func.sdc
+export OGM_SDC_FILE = $(SDC_FILE)
 
 # synthesis
 # The same settings as the partition's: LVT first for flops and clock
@@ -42,7 +43,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(OGM_FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(OGM_FLOW_DIR)/partitions.tcl
+export POST_FLOORPLAN_TCL = $(OGM_FLOW_DIR)/post_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(OGM_FLOW_DIR)/pdn.tcl
@@ -50,8 +51,29 @@ export POST_PDN_TCL = $(OGM_FLOW_DIR)/pdn_bands.tcl
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(OGM_FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(OGM_FLOW_DIR)/release_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(OGM_FLOW_DIR)/post_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(OGM_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M3 M5
 export PLACE_DENSITY = 0.55
+
+# clock tree
+export PRE_CTS_TCL = $(OGM_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 35
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OGM_FLOW_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(OGM_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(OGM_FLOW_DIR)/post_global_route.tcl
+
+# detailed route and fill
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export SKIP_REPORT_METRICS = 1
+
+# final report
+export POST_FINAL_REPORT_TCL = $(OGM_FLOW_DIR)/post_final_report.tcl

@@ -58,3 +58,37 @@ export IO_PLACER_V = M5
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW_DIR)/placed_checks.tcl
+
+# clock tree
+# Each macro's clock pin sits alone behind its wrapper's clock gate, so the
+# tree builder takes the gate for a register sink and balances the macros
+# with the flops; they need no tree of their own. Clusters of at most 35 um
+# keep the leaf slews low along the spread-out pin registers.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 35
+export CTS_CLUSTER_SIZE = 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/post_global_route.tcl
+
+# detailed route and fill
+# Fill goes in after routing, where a decap cell's metal can break spacing
+# to the wires, so the rows are filled with plain filler cells only.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/post_final_report.tcl
+
+# views
+# abstract.tcl and views.tcl are run on the final database, the timing views
+# one corner a session (VIEW_CORNER slow, fast or typical).
+export SLICE_VIEWS_DIR = $(WORK_HOME)/views
+export SLICE_VIEWS_SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_slice_views.sdc
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

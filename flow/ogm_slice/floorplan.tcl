@@ -29,6 +29,11 @@ if { [dict size $banks] != 2 || [dict size [dict get $banks 0]] != 4 || [dict si
 # selection sit. Pairs stand back to back, and the block is flush with the
 # north core edge so that the band below it stays whole for the lanes.
 set channel 15.0
+# The rows stand 0.096 um apart: with the rows abutting, a wire on the pin
+# next to a macro's lower edge (rd_out[0]) lies 0.048 um from the M4
+# obstruction of the macro below, where wide metal needs 0.072 um. The gap
+# keeps the pins on the 0.048 um M4 grid.
+set row_gap 0.096
 set pair_width [expr { 2 * $macro_width + $channel }]
 set block_width [expr { 2 * $pair_width }]
 set block_left [expr { $core_left + $site_width \
@@ -38,7 +43,7 @@ foreach bank {0 1 2 3} {
   set row [expr { $bank / 2 }]
   set pair [expr { $bank % 2 }]
   set x [expr { $block_left + $pair * $pair_width }]
-  set y [expr { $core_top - ($row + 1) * $macro_height }]
+  set y [expr { $core_top - ($row + 1) * $macro_height - $row * $row_gap }]
   place_macro -macro_name [[dict get $banks 0 $bank] getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [[dict get $banks 1 $bank] getName] \
     -location [list [expr { $x + $macro_width + $channel }] $y] -orientation R0

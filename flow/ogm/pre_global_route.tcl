@@ -1,0 +1,2 @@
+source $::env(OGM_FLOW_DIR)/scan_enable.tcl
+top_free_scan_enable

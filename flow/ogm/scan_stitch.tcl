@@ -1,0 +1,214 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+
+source $::env(OGM_FLOW_DIR)/scan_clock.tcl
+
+proc segment_of { inst } {
+  set root [scan_clock_root [[$inst findITerm CLK] getNet]]
+  if { $root ni {core register scan_clk} } {
+    utl::error FLW 942 "no scan clock root for [$inst getName]"
+  }
+  return $root
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+# nearest-neighbour walk that ends closest to the target point
+proc walk { insts target } {
+  if { [llength $insts] == 0 } {
+    return {}
+  }
+  lassign $target tx ty
+  set far -1
+  set start 0
+  set points [lmap inst $insts { centre $inst }]
+  for { set i 0 } { $i < [llength $points] } { incr i } {
+    lassign [lindex $points $i] x y
+    set distance [expr { abs($x - $tx) + abs($y - $ty) }]
+    if { $distance > $far } {
+      set far $distance
+      set start $i
+    }
+  }
+  set order [list [lindex $insts $start]]
+  set current [lindex $points $start]
+  set insts [lreplace $insts $start $start]
+  set points [lreplace $points $start $start]
+  while { [llength $insts] > 0 } {
+    lassign $current cx cy
+    set best 0
+    set nearest -1
+    for { set i 0 } { $i < [llength $points] } { incr i } {
+      lassign [lindex $points $i] x y
+      set distance [expr { abs($x - $cx) + abs($y - $cy) }]
+      if { $nearest < 0 || $distance < $nearest } {
+        set nearest $distance
+        set best $i
+      }
+    }
+    lappend order [lindex $insts $best]
+    set current [lindex $points $best]
+    set insts [lreplace $insts $best $best]
+    set points [lreplace $points $best $best]
+  }
+  return $order
+}
+
+# partitions and their chain inputs
+set slices [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ogm_slice" } {
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    dict set slices $index $inst
+  }
+}
+if { [dict size $slices] != 8 } {
+  utl::error FLW 943 "expected 8 ogm_slice instances, found [dict size $slices]"
+}
+set targets {}
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set slice [dict get $slices [expr { $chain / 2 }]]
+  set pin [$slice findITerm "scan_in\[[expr { $chain % 2 }]\]"]
+  lassign [$pin getAvgXY] found x y
+  lappend targets [list $x $y]
+}
+
+# top registers by segment
+set segments [dict create register {} core {} scan_clk {}]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    dict lappend segments [segment_of $inst] $inst
+  }
+}
+if { [dict size $segments] != 3 } {
+  utl::error FLW 944 "unexpected scan clock roots: [dict keys $segments]"
+}
+
+# share of each chain
+# Core registers go to the chain whose partition input is nearest, filled up
+# to an even share, farthest registers first. Register-side and scan_clk
+# registers are few and lie near the south pins, so they are dealt out in x.
+proc deal { insts targets } {
+  set count [llength $targets]
+  set share [expr { ([llength $insts] + $count - 1) / $count }]
+  set shares [lrepeat $count {}]
+  set ranked {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set distances [lmap target $targets {
+      lassign $target tx ty
+      expr { abs($x - $tx) + abs($y - $ty) }
+    }]
+    lappend ranked [list [tcl::mathfunc::min {*}$distances] $distances $inst]
+  }
+  foreach item [lsort -integer -decreasing -index 0 $ranked] {
+    lassign $item nearest distances inst
+    set order [lsort -integer -indices $distances]
+    foreach chain $order {
+      if { [llength [lindex $shares $chain]] < $share } {
+        lset shares $chain [concat [lindex $shares $chain] [list $inst]]
+        break
+      }
+    }
+  }
+  return $shares
+}
+
+proc deal_in_x { insts count } {
+  set sorted [lsort -integer -index 0 [lmap inst $insts { list [lindex [centre $inst] 0] $inst }]]
+  set shares [lrepeat $count {}]
+  set i 0
+  foreach item $sorted {
+    set chain [expr { $i * $count / max(1, [llength $sorted]) }]
+    lset shares $chain [concat [lindex $shares $chain] [list [lindex $item 1]]]
+    incr i
+  }
+  return $shares
+}
+
+set core_shares [deal [dict get $segments core] $targets]
+set register_shares [deal_in_x [dict get $segments register] 16]
+set scan_clk_shares [deal_in_x [dict get $segments scan_clk] 16]
+
+# stitch
+# A lockup latch, open while its clock is low, follows the last register of
+# each segment, so the next segment, clocked later by another tree, still
+# samples the old value. Its clock is that register's own clock pin net.
+set lockups 0
+for { set chain 0 } { $chain < 16 } { incr chain } {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if { $previous == "NULL" } {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  set target [lindex $targets $chain]
+  set count 0
+  foreach segment [list [lindex $scan_clk_shares $chain] [lindex $register_shares $chain] \
+                       [lindex $core_shares $chain]] {
+    if { [llength $segment] == 0 } {
+      continue
+    }
+    set order [walk $segment $target]
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      incr count
+    }
+
+    set last [lindex $order end]
+    set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_$lockups]
+    set lockup_net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
+    [$lockup findITerm D] connect $previous
+    [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+    [$lockup findITerm Q] connect $lockup_net
+    lassign [$last getLocation] x y
+    $lockup setLocation $x $y
+    $lockup setPlacementStatus PLACED
+    set previous $lockup_net
+    incr lockups
+  }
+
+  # partition chain
+  # The RTL ties the partitions' chain inputs low and leaves their outputs
+  # open until the chains exist.
+  set slice [dict get $slices [expr { $chain / 2 }]]
+  set slice_in [$slice findITerm "scan_in\[[expr { $chain % 2 }]\]"]
+  set slice_out [$slice findITerm "scan_out\[[expr { $chain % 2 }]\]"]
+  set tie_net [$slice_in getNet]
+  $slice_in disconnect
+  $slice_in connect $previous
+  if { $tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if { [string match TIE* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1 } {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    if { [string match TIE* [[$tie getMaster] getName]] } {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  set out_net [$slice_out getNet]
+  if { $out_net == "NULL" } {
+    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    $slice_out connect $out_net
+  }
+  $scan_out connect $out_net
+
+  puts "ogm scan chain $chain: $count top registers, then [$slice getName] scan_in\[[expr { $chain % 2 }]\]"
+}
+puts "ogm scan chains: 16 chains, $lockups lockup latches"
