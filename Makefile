@@ -10,7 +10,7 @@ UNCHANGED = bash scripts/unchanged.sh
 RTL = $(wildcard rtl/*.sv)
 SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc flow/orfs.mk
 
-.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources early early-slice early-top \
+.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources signoff signoff-slice signoff-top early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
 all: top-final
@@ -112,6 +112,28 @@ top-final: slice-final-views
 top-sources: top-final
 	TOP_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_FILE=signoff/ogm.sources.toml \
 	  openroad -no_init -exit scripts/bumps.tcl
+
+# sign-off of both levels and the project's own checks on the final netlists
+# Every step runs, so that one miss does not hide the next, and the target
+# fails if any of them failed.
+
+SIGNOFF_STEPS = signoff-slice signoff-top scan-shift scan-shift-bad bist-stuck bist-stuck-bad \
+                flat-timing flat-timing-bad ir-map ir-map-bad fourstate fourstate-bad \
+                vt-mix vt-mix-bad query-latency query-latency-bad
+
+signoff: top-final top-sources
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-slice:
+	signoff run signoff/ogm_slice.toml --out build/signoff/ogm_slice
+
+signoff-top:
+	signoff run signoff/ogm.toml --out build/signoff/ogm
 
 # constraints before routing
 

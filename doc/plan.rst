@@ -417,6 +417,17 @@ A lockup latch stands where a chain leaves the top for a partition.
 No chain ends on a synchronizer's first stage.
 Until insertion the scan outputs are tied low.
 
+The flops are swapped for SDFH after the floorplan and stitched by location after global placement.
+SDFH has only QN, so every flop inverts the shifted data.
+In each partition the west half of the flops forms chain 0 and the east half chain 1.
+
+At the top, each register belongs to the segment of the controller that clocks it while shifting: the register port side, the core, or the two capture-enable and capture-start registers that run on ``scan_clk`` itself.
+A chain holds, in order, its share of the core segment, of the register port side and of the ``scan_clk`` registers, then its partition's chain.
+Starting with the core registers lets ``scan_in``, which the functional constraints give against ``clk``, meet a ``clk`` register first.
+A lockup latch (DLLx1, open while its clock is low) follows the last register of every segment, clocked from that register's own clock pin, because the next segment or the partition is clocked from another branch of the tree.
+The controllers' pulse shift registers and the register-side reset synchronizer run on the raw functional clocks, which are not ``scan_clk`` while shifting, so they are not scan flops (12 registers).
+
+
 Floorplan
 =========
 

@@ -70,6 +70,26 @@ module ogm_banks (
   logic [1:0][3:0]       chip_enable;
   logic [1:0][3:0][63:0] read_data;
 
+`ifndef SYNTHESIS
+  // checks
+  // they start once reset has acted, because registers start random
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // the clear pass, BIST and the warp pass stay within the five accessed
+  // macros that the power grid is sized for
+  always @(posedge clk) begin
+    if (reset_n && checking) begin
+      assert ($countones(chip_enable) <= 5);
+    end
+  end
+`endif
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar k = 0; k < 4; k++) begin : g_bank
       logic read_select;
@@ -90,19 +110,13 @@ module ogm_banks (
         .rdata   (read_data[b][k])
       );
 
+`ifndef SYNTHESIS
       always @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checking) begin
           assert (!(read_select & write_request[b][k]));
         end
       end
-    end
-  end
-
-  // the clear pass, BIST and the warp pass stay within the five accessed
-  // macros that the power grid is sized for
-  always @(posedge clk) begin
-    if (reset_n) begin
-      assert ($countones(chip_enable) <= 5);
+`endif
     end
   end
 

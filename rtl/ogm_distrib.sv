@@ -447,13 +447,24 @@ module ogm_distrib #(
     third_word <= second_word;
   end
 
+`ifndef SYNTHESIS
   // checks
+  // they start once reset has acted, because registers start random
+  bit checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(take_evidence && (take_query || take_debug)));
       assert (!(order_push && !order_pop && order_count == ORDER_BITS'(ORDER_DEPTH)));
       assert (!(upd_valid && qry_valid));
     end
   end
+`endif
 
 endmodule

@@ -225,12 +225,23 @@ module ogm_reduce (
 
   assign result_credit = (credits != 3'd0);
 
+`ifndef SYNTHESIS
   // checks
+  // they start once reset has acted, because registers start random
+  bit checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (occ_valid == (current_query | current_raw));
       assert (!(result_push && !result_load && result_count == 3'(RESULT_DEPTH)));
     end
   end
+`endif
 
 endmodule

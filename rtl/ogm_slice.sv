@@ -89,12 +89,24 @@ module ogm_slice #(
     sat_max      <= cfg_sat_max;
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // they start once reset has acted, because registers start random
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the distributor issues one operation a cycle
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checking) begin
       assert (!(update_valid & query_valid));
     end
   end
+`endif
 
   // control
   logic active;

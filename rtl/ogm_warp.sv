@@ -80,12 +80,24 @@ module ogm_warp #(
     end
   end
 
+`ifndef SYNTHESIS
+  // checks
+  // they start once reset has acted, because registers start random
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a pass starts only after the previous one has written its last word
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checking) begin
       assert (!(start & (launch | run | (|write_pending) | write_enable)));
     end
   end
+`endif
 
   // source of lane 0 of the current word
   // y is carried as the window centre 2*sy + 7*sin_q, so the window row is a

@@ -63,8 +63,15 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 35
 export CTS_CLUSTER_SIZE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+# Repair cloned a controller's mode mux, the root of its clock, four times.
+export SKIP_GATE_CLONING = 1
 export POST_CTS_TCL = $(OGM_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
+# Routed nets run longer than their placement estimates, and the first routed
+# partition had 19 pins at 362 ps against Liberty's 320 ps limit, so repair
+# aims a fifth below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # global route

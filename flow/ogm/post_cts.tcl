@@ -1,5 +1,122 @@
 source $::env(OGM_FLOW_DIR)/scan_enable.tcl
 
+# partition latency
+# The tree builder balances the top's registers against the partitions'
+# clock pins plus the insertion delay of their view, but overshoots: in the
+# first runs it clocked the registers 0.65 to 1.08 ns after the pins, where
+# the partitions' own registers follow their pins by about 0.4 ns. The same
+# number of delay buffers is taken out of every delay chain that feeds only
+# top registers, which keeps the builder's balance between them, until their
+# mean arrival at the slow corner is the pins' mean arrival plus the
+# insertion delay.
+set view [open $::env(SLICE_VIEWS)/ogm_slice_slow.lib]
+set text [read $view]
+close $view
+if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
+  utl::error FLW 980 "no max_clock_tree_path in the partition's slow view"
+}
+set insertion [expr { $insertion * 1e-12 }]
+
+# The latest arrival at a pin is the slow corner's.
+proc slice_pin_arrival { } {
+  report_worst_slack -max > /dev/null
+  set times {}
+  foreach pin [get_pins u_slice*/clk] {
+    lappend times [expr { [get_property $pin arrival_max_rise] * 1e-12 }]
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+
+proc register_arrival { } {
+  lassign [::clock_arrival::measure clk] name pins means
+  return [dict get $means slow]
+}
+
+proc reaches_slice { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master getName] == "ogm_slice" } {
+      return 1
+    }
+    if { [regexp {^(BUF|INV|ICG|HB|AO22)} [$master getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" && [reaches_slice [$output getNet]] } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# the last delay buffer of each chain on the core clock that feeds only top
+# registers
+source $::env(OGM_FLOW_DIR)/scan_clock.tcl
+set chain_ends {}
+foreach inst [$block getInsts] {
+  if { ![string match *delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if { $output_net == "NULL" || [scan_clock_root $output_net] != "core" } {
+    continue
+  }
+  set next_delay 0
+  foreach iterm [$output_net getITerms] {
+    if { ![$iterm isOutputSignal] && [string match *delaybuf_* [[$iterm getInst] getName]] } {
+      set next_delay 1
+    }
+  }
+  if { !$next_delay && ![reaches_slice $output_net] } {
+    lappend chain_ends $inst
+  }
+}
+
+set target [expr { [slice_pin_arrival] + $insertion }]
+set before [register_arrival]
+set removed 0
+while { [register_arrival] > $target + 10e-12 && [llength $chain_ends] > 0 } {
+  set remaining {}
+  foreach delay_buffer $chain_ends {
+    set input_net [[$delay_buffer findITerm A] getNet]
+    set output_net [[$delay_buffer findITerm Y] getNet]
+    set driver [$input_net getFirstOutput]
+    set chained 0
+    if { $driver != "NULL" } {
+      set previous [$driver getInst]
+      set chained [expr { [string match *delaybuf_* [$previous getName]] && [llength [$input_net getITerms]] == 2 }]
+    }
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getInst] != $delay_buffer } {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $output_net
+    incr removed
+    if { $chained } {
+      lappend remaining $previous
+    }
+  }
+  set chain_ends $remaining
+  estimate_parasitics -placement
+}
+puts [format "ogm partition latency: pins %.1f ps, insertion %.1f ps, registers %.1f ps, %.1f ps before %d delay buffers were removed" \
+  [expr { [slice_pin_arrival] * 1e12 }] [expr { $insertion * 1e12 }] [expr { [register_arrival] * 1e12 }] \
+  [expr { $before * 1e12 }] $removed]
+detailed_placement
+global_connect
+
 # port budgets against the built tree
 unset_input_delay [all_inputs -no_clocks]
 unset_output_delay [all_outputs]

@@ -17,7 +17,7 @@ proc centre { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# nearest-neighbour walk that ends closest to the target point
+# nearest-neighbour walk from the register farthest from the target
 proc walk { insts target } {
   if { [llength $insts] == 0 } {
     return {}
@@ -135,7 +135,9 @@ set register_shares [deal_in_x [dict get $segments register] 16]
 set scan_clk_shares [deal_in_x [dict get $segments scan_clk] 16]
 
 # stitch
-# A lockup latch, open while its clock is low, follows the last register of
+# Each chain starts with its core registers, so that scan_in, which the
+# functional constraints give against clk, meets a clk register first. A
+# lockup latch, open while its clock is low, follows the last register of
 # each segment, so the next segment, clocked later by another tree, still
 # samples the old value. Its clock is that register's own clock pin net.
 set lockups 0
@@ -148,8 +150,8 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   }
   set target [lindex $targets $chain]
   set count 0
-  foreach segment [list [lindex $scan_clk_shares $chain] [lindex $register_shares $chain] \
-                       [lindex $core_shares $chain]] {
+  foreach segment [list [lindex $core_shares $chain] [lindex $register_shares $chain] \
+                       [lindex $scan_clk_shares $chain]] {
     if { [llength $segment] == 0 } {
       continue
     }

@@ -71,7 +71,14 @@ export CTS_CLUSTER_SIZE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+# Routed nets run longer than their placement estimates, and the first routed
+# partition had 19 pins at 362 ps against Liberty's 320 ps limit, so repair
+# aims a fifth below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# Hold inside a partition reads a few ps worse in flat timing than alone, and
+# the first routed run kept only 5.7 ps of a 15 ps margin.
+export HOLD_SLACK_MARGIN = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/pre_global_route.tcl

@@ -77,6 +77,19 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# test_atspeed only picks which bit of each controller's pulse shift register
+# opens its pulse gate. The tester sets it before a capture window and holds
+# it through the window, and outside one the pulse shift register is clear
+# and keeps the gate closed whatever test_atspeed is, so no edge samples it
+# while it changes.
+set_false_path -from [get_ports test_atspeed]
+
+# rst_n reaches the register clock only through the register-side
+# controller's two-flop reset synchronizer, to which it is asynchronous. Its
+# input delay is given against clk's registers, deep in that tree, so the
+# clk to reg_clk bound below cannot hold it.
+set_false_path -from [get_ports rst_n] -to [get_clocks reg_clk]
+
 # register port
 set register_side [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]

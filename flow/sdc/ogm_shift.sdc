@@ -49,6 +49,14 @@ set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# test_atspeed is a static test setting, held through every capture window,
+# and rst_n reaches the controllers' own registers on the raw functional
+# clocks, to which it is asynchronous, the register side through a two-flop
+# synchronizer. Both are given against scan_clk's registers, deep in that
+# tree, so the crossing bounds below cannot hold them.
+set_false_path -from [get_ports test_atspeed]
+set_false_path -from [get_ports rst_n] -to [get_clocks {clk reg_clk}]
+
 # controller crossings
 # The capture window starts on scan_clk and enters each controller's
 # functional clock through the first two bits of its pulse shift register,
