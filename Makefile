@@ -8,7 +8,7 @@ STAMPS = build/stamps
 UNCHANGED = bash scripts/unchanged.sh
 
 RTL = $(wildcard rtl/*.sv)
-SLICE_INPUTS = $(RTL) flow/ogm_slice flow/sdc flow/orfs.mk
+SLICE_INPUTS = $(RTL) flow/ogm_slice $(wildcard flow/sdc/ogm_slice_*.sdc) flow/orfs.mk
 
 .PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources signoff signoff-slice signoff-top early early-slice early-top \
         check-floorplan check-floorplan-bad clean
@@ -95,7 +95,7 @@ slice-final-views: slice-final
 
 # top on the routed partition views
 
-TOP_INPUTS = $(SLICE_INPUTS) flow/ogm
+TOP_INPUTS = $(SLICE_INPUTS) flow/ogm flow/sdc
 
 top-final: slice-final-views
 	@if $(UNCHANGED) check $(STAMPS)/top-final $(TOP_INPUTS) && [ -f $(TOP_RESULTS)/6_final.gds ]; then \

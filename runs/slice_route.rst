@@ -1,6 +1,6 @@
-==============================
-Partition: first routed layout
-==============================
+========================
+Partition: routed layout
+========================
 
 The partition went from synthesis to GDS in one run of the flow at commit c066d96 (8 threads, 44 minutes, 26 of them in detailed routing).
 The clock tree buffers each macro's gated clock at its pin, splits leaf buffers whose registers spread over more than 24 um and puts one buffer ahead of the register tree's root.
@@ -42,3 +42,32 @@ Fixes for the next run
 * Repair aims 20% below Liberty's slew and capacitance limits (``SLEW_MARGIN``, ``CAP_MARGIN``), for routes longer than their estimates.
 * The hold margin is 25 ps, since hold inside a partition reads worse in flat timing than alone.
 * The RTL assertions are checked only after each module's reset has been seen low (simulation only, so synthesis reads the same code).
+
+Second run: the delivered layout
+================================
+
+The same flow with those fixes, still with the trim buffer and 0.12 um M5 straps (the committed settings, so ``make`` rebuilds this layout), ran in 46 minutes on 8 threads.
+Its layout is the one that the top uses.
+
+``signoff run signoff/ogm_slice.toml``: 25 checks pass, among them slack in both modes at every corner, electrical, equivalence, gate simulation of both netlists from random starts, LVS, DRC, routing and power (29.1 mW in the warp pass).
+Two fail:
+
+==========================  ==================================  =========
+check                       figure                              limit
+==========================  ==================================  =========
+setup slack, SS             +49.0 ps                            0
+hold slack, FF              +20.4 ps                            0
+ir, VSS / VDD               0.650% / 0.624%                     0.6%
+port skew, SS / TT          63.7 ps / 53.0 ps, 23 of 166 late   50 ps
+==========================  ==================================  =========
+
+The drop peaks inside the lower and middle M6 bands (4.4 mV at y = 50 to 55 um, against 2.2 mV between them), where no M6 strap runs and only the 0.12 um M5 straps carry the current across.
+The late pin registers hang on leaf buffers that stand up to 100 um from their branch point (``sat_max[5]`` at 423 ps against a mean of 360 ps at SS).
+
+Trial: wider M5 straps, no trim buffer
+======================================
+
+A third run, in a separate build folder, had 0.216 um M5 straps and no trim buffer ahead of the register trunk.
+Its drop fell to 0.441%, and every check but port skew passed, which rose to 87.8 ps: without the trim buffer the pin registers' mean moved, but the late leaf (``sat_min[0]`` at 448 ps) stayed.
+The wider straps are the fix for the drop. The skew needs the late leaves rebuilt nearer their registers, which neither run did.
+It was not carried into the delivered layout, because the top had already been routed on the second run's views and there was no time to route it again.

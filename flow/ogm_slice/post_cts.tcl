@@ -96,6 +96,30 @@ foreach net [$block getNets] {
     [llength $sinks] [llength $groups]]
 }
 
+# register tree trunk
+# The tree is balanced on placement estimates. After routing, the gated
+# branches (warp, integration, macros) arrived 28 to 37 ps later at the slow
+# corner, and 22 to 29 ps at the fast one, than the registers on the root
+# clock, which are mostly the pin registers that sign-off holds to the mean
+# arrival. One buffer ahead of the register tree's root, about 24 ps slow and
+# 13 ps fast, takes up most of it.
+set trunk_net [$block findNet clk_regs]
+if { $trunk_net == "NULL" } {
+  utl::error FLW 970 "the tree has no register trunk clk_regs"
+}
+set root_buffer [[$trunk_net getFirstOutput] getInst]
+set root_input [$root_buffer findITerm A]
+set source_net [$root_input getNet]
+set trim_buffer [odb::dbInst_create $block [$root_buffer getMaster] clock_regs_trim]
+set trim_net [odb::dbNet_create $block clk_regs_trim]
+$trim_net setSigType CLOCK
+$root_input disconnect
+[$trim_buffer findITerm A] connect $source_net
+[$trim_buffer findITerm Y] connect $trim_net
+$root_input connect $trim_net
+lassign [$root_buffer getLocation] x y
+$trim_buffer setLocation $x $y
+$trim_buffer setPlacementStatus PLACED
 detailed_placement
 
 # tree buffers' supply

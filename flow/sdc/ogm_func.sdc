@@ -84,6 +84,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # while it changes.
 set_false_path -from [get_ports test_atspeed]
 
+# The scan outputs are sampled only while shifting, where shift mode gives
+# them 2 ns. In functional mode each carries the last flop of a partition's
+# chain, which nothing outside reads.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # rst_n reaches the register clock only through the register-side
 # controller's two-flop reset synchronizer, to which it is asynchronous. Its
 # input delay is given against clk's registers, deep in that tree, so the
