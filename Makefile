@@ -10,7 +10,7 @@ UNCHANGED = bash scripts/unchanged.sh
 RTL = $(wildcard rtl/*.sv)
 SLICE_INPUTS = $(RTL) flow/ogm_slice $(wildcard flow/sdc/ogm_slice_*.sdc) flow/orfs.mk
 
-.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources signoff signoff-slice signoff-top early early-slice early-top \
+.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources pictures signoff signoff-slice signoff-top early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
 all: top-final
@@ -134,6 +134,16 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/ogm.toml --out build/signoff/ogm
+
+# layout pictures, committed under doc/pictures
+
+LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+pictures: top-final
+	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
+	  -rd image=doc/pictures/ogm_slice_route.png -r flow/ogm_slice/picture.py
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
+	  -rd image=doc/pictures/ogm_route.png -r flow/ogm_slice/picture.py
 
 # constraints before routing
 

@@ -13,8 +13,13 @@ ogm_slice      (a)        placed          -16.8    -196.9    --      --        -
 ogm_slice      84d1cc3    placed          +138.8   0         --      --        --     3,594            slice_regions.rst
 ogm            (b)        placed          -1043.6  -1043.6   --      --        --     1,721 (top own)  top_place.rst
 ogm            78b60aa    placed          +28.4    0         --      --        --     --               top_place.rst
+ogm_slice      c066d96    routed, GDS     +29.4    0         +5.7    0         0      3,925            slice_route.rst
+ogm_slice      6dd712c    routed, GDS     +49.0    0         +20.4   0         0      3,965            slice_route.rst
+ogm_slice      (c)        routed, GDS     +27.8    0         +16.4   0         0      3,962            slice_route.rst
+ogm            c066d96    global route    --       --        --      --        --     --               top_cts_trial.rst
 =============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
 The top's only failing endpoint was the ``reg_rst_n`` crossing, fixed in the RTL afterwards; the clk paths had +38.6 ps.
 The first synthesis and the choice of ``LANES`` are recorded in sizing.rst.
+Routed rows are sign-off's figures (extracted parasitics, every corner), with the cell area of standard cells only; (c) is the trial with 0.216 um M5 straps and no trim buffer, whose settings were not kept.
