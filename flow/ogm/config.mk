@@ -13,6 +13,8 @@ export WORK_HOME ?= $(PROJECT_ROOT)/build/ogm
 export SLICE_VIEWS ?= $(WORK_HOME)/slice/results/asap7/ogm_slice/base
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ogm_slice.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ogm_slice_slow.lib
+export SLICE_GDS ?= $(PROJECT_ROOT)/build/ogm_slice/results/asap7/ogm_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # corners
 export CORNER = WC

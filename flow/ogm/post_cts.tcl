@@ -1,5 +1,8 @@
 source $::env(OGM_FLOW_DIR)/scan_enable.tcl
 
+# repair may buffer the muxes' select nets again
+unset_dont_touch [get_cells {*u_mode_select?u_select *u_shift_select?u_select}]
+
 # partition latency
 # The tree builder balances the top's registers against the partitions'
 # clock pins plus the insertion delay of their view, but overshoots: in the
