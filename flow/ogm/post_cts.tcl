@@ -1,7 +1,31 @@
 source $::env(OGM_FLOW_DIR)/scan_enable.tcl
 
-# repair may buffer the muxes' select nets again
-unset_dont_touch [get_cells {*u_mode_select?u_select *u_shift_select?u_select}]
+# controller muxes
+# The tree builder clones the core controller's mode mux, as it clones clock
+# gates, but leaves each clone's functional clock input unconnected, and the
+# clones' select net ran with 2.6 ns of slew. Each clone's loads go back to
+# the mux it was cloned from.
+set block [ord::get_db_block]
+foreach clone [$block getInsts] {
+  if { ![regexp {^clone_\d+_(.*u_select)$} [$clone getName] -> original_name] } {
+    continue
+  }
+  set original [$block findInst $original_name]
+  if { $original == "NULL" } {
+    utl::error FLW 982 "no mux $original_name for its clone [$clone getName]"
+  }
+  set original_net [[$original findITerm Y] getNet]
+  set clone_net [[$clone findITerm Y] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if { [$iterm getInst] != $clone } {
+      $iterm disconnect
+      $iterm connect $original_net
+    }
+  }
+  puts "ogm controller mux: [$clone getName] merged back into $original_name"
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+}
 
 # partition latency
 # The tree builder balances the top's registers against the partitions'
