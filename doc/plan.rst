@@ -485,3 +485,9 @@ warp pass                              1,024 cyc.   LANES = 8 (2,048 with 4)
 =====================================  ===========  =================================================
 
 The locked limits give ``cells`` as 54,000 for the partition and 28,000 for the top, twice the requirement's estimates; the size check holds the netlists to 1.5 times those figures, and the project reports its counts against the requirement's.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ce3e384, the last change that the routed runs and sign-off of both levels called for (gate simulation from random starts).
+A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.

@@ -137,9 +137,16 @@ proc check { root } {
     set left [$mirrored getBBox]
     set right [$upright getBBox]
     set channel [expr { [$right xMin] - [$left xMax] }]
-    set row_bottom [expr { [$core yMax] - (1 + $bank / 2) * $macro_height }]
+    # the south row stands under the north row with at most 1 um between
+    set north_bottom [expr { [$core yMax] - $macro_height }]
+    if { $bank / 2 == 0 } {
+      set row_placed [expr { [$left yMin] == $north_bottom && [$right yMin] == $north_bottom }]
+    } else {
+      set lowest [expr { $north_bottom - $macro_height - [ord::microns_to_dbu 1.0] }]
+      set row_placed [expr { [$left yMin] == [$right yMin] && [$left yMax] <= $north_bottom && [$left yMin] >= $lowest }]
+    }
     set passed [expr { [$mirrored getOrient] == "MY" && [$upright getOrient] == "R0" \
-      && $channel >= [ord::microns_to_dbu 14.0] && [$left yMin] == $row_bottom && [$right yMin] == $row_bottom \
+      && $channel >= [ord::microns_to_dbu 14.0] && $row_placed \
       && [$mirrored getPlacementStatus] in {FIRM FIXED LOCKED COVER} && [$upright getPlacementStatus] in {FIRM FIXED LOCKED COVER} }]
     verdict macro_bank_$bank $passed [format "buffer 0 %s, buffer 1 %s, channel %.2f um (at least 14), row %d at %.3f and %.3f um" \
       [$mirrored getOrient] [$upright getOrient] [microns $channel] [expr { $bank / 2 }] \

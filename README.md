@@ -5,31 +5,39 @@ It keeps a vehicle-centred grid of 128 by 64 columns at 0.25 m, each split into 
 Every frame it warps the grid by the odometry delta with bilinear interpolation, integrates stereo evidence, and reports the lowest occupied slice along a predicted swept path.
 It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice`, eight SRAMs each) around a shared top (`ogm`), 64 SRAMs in all.
 
-![placed top level](doc/pictures/ogm_place.png)
+![routed partition](doc/pictures/ogm_slice_route.png)
 
 The design is **not signed off**.
-Both levels are placed; clock tree, routing, GDS and the sign-off run are the next work.
+Both levels are routed and streamed to GDS by `make`, and `signoff run` has run whole at both levels.
+The partition's sign-off is OPEN with two listed misses; the top's misses are listed in signoff/pending with their figures.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS, 0.63 V, 100 C) | 1.0 GHz | partition placed: +138.8 ps setup WNS, TNS 0 (ideal clocks) | runs/slice_regions.rst, commit 84d1cc3 |
-| | | top placed: +28.4 ps worst slack, TNS 0 (ideal clocks, partition views from its placement) | runs/top_place.rst, commit 78b60aa |
-| warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload`, signoff bench, commit f2f8721 |
+| core clock, slow corner (SS), partition | 1.0 GHz | +49.0 ps setup, TOP_SETUP_PLACEHOLDER | runs/slice_route.rst, runs/signoff.csv |
+| hold, fast corner, partition | met | +20.4 ps | same |
+| warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload`, sign-off bench |
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
-| partition cells | about 27,000 | 26,641 without buffers and ties (28,500 with), `LANES` = 8 | runs/sizing.rst |
-| top cells of its own | about 14,000 | 12,992 after synthesis, 13,237 placed | runs/top_place.rst |
-| SLVT share | at most 35% of cells | 28.85% in the placed partition, 13.75% of the top's own cells | runs/own_checks.rst |
-| partition utilization | 53% | 49.9% placed, before the tree and repair | runs/slice_regions.rst |
+| partition cells | about 27,000 | 28,489 after synthesis, 26,542 placed without fill and taps (`LANES` = 8) | runs/signoff.csv |
+| top cells of its own | about 14,000 | 12,992 after synthesis | runs/top_place.rst |
+| partition power, warp pass | | 29.1 mW (macros 19.4 mW, an estimate on a typical-only SRAM view) | signoff power |
+| static IR drop, partition | 0.6% | 0.650% (miss; 0.441% with wider M5 straps in a trial layout) | runs/slice_route.rst |
+| port register skew, partition | 50 ps | 63.7 ps (miss) | same |
+| SLVT share | at most 35% of cells | 28.85% in the placed partition | runs/own_checks.rst |
 | query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
-| hold at the fast corner, static IR drop, DRC, LVS | sign-off | not yet run | |
+| DRC, LVS and routing, partition | clean | pass (ASAP7 has no LVS deck, so sign-off traces the GDS to the cells' pins; it has no antenna rules) | signoff |
+| top level | sign-off | TOP_RESULT_PLACEHOLDER | runs/top_route.rst |
+
+Figures of paths that touch the SRAMs are estimates, because the SRAM ships a typical view only.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, scan swap and two chains through placement; the top's floorplan with the eight instances through placement; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency (runs/own_checks.rst).
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session); the top's floorplan, sixteen scan chains with lockup latches, clock tree balanced against the partitions' insertion delay, routing and GDS; bump feed points given to sign-off; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency.
 
-Open: clock trees, routing, GDS, partition views for the final database, the top's bump-fed grid in sign-off, the whole `signoff run` at both levels, and the project's own scripts that need final netlists: scan shift, BIST on the netlists, flat timing and per-instance IR maps.
+Open: the misses in signoff/pending; the project's own checks on the final netlists (scan shift, BIST with stuck bits, flat timing, per-instance IR maps), which are written but have not given a passing verdict (runs/own_checks.rst).
+
+The RTL is frozen at commit ce3e384 (doc/plan.rst, RTL freeze): a later change to rtl/ needs a reason from a report, a review or a failing test.
 Mutant survivors are listed in runs/bench.rst.
 
 ## Tools
@@ -47,5 +55,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks (four-state reset, Vt mix, query latency), each own check also on its bad input.
 
-Other targets: `make slice-place`, `make top-place`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
+`make signoff` rebuilds both levels to GDS (`make top-final`), writes the bump feed points, and runs `signoff run` at both levels and the project's own checks on the final netlists. It takes about three hours on eight threads and runs outside CI.
+Other targets: `make slice-final`, `make slice-final-views`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
