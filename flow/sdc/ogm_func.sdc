@@ -71,29 +71,16 @@ set_output_delay {*}$outside -max 500 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # reset and test ports
-set core_inputs [get_ports {rst_n test_mode scan_en test_atspeed scan_in[*]}]
+set core_inputs [get_ports {rst_n test_mode scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 500 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# test_atspeed only picks which bit of each controller's pulse shift register
-# opens its pulse gate. The tester sets it before a capture window and holds
-# it through the window, and outside one the pulse shift register is clear
-# and keeps the gate closed whatever test_atspeed is, so no edge samples it
-# while it changes.
-set_false_path -from [get_ports test_atspeed]
-
-# The scan outputs are sampled only while shifting, where shift mode gives
-# them 2 ns. In functional mode each carries the last flop of a partition's
-# chain, which nothing outside reads.
-set_false_path -to [get_ports {scan_out[*]}]
-
-# rst_n reaches the register clock only through the register-side
-# controller's two-flop reset synchronizer, to which it is asynchronous. Its
-# input delay is given against clk's registers, deep in that tree, so the
-# clk to reg_clk bound below cannot hold it.
-set_false_path -from [get_ports rst_n] -to [get_clocks reg_clk]
+# test_atspeed is a static test setting, asynchronous to every clock, that
+# only picks which bit of each controller's pulse shift register opens its
+# pulse gate. It has no input delay and is bounded like the crossings.
+set_max_delay 1000 -from [get_ports test_atspeed]
 
 # register port
 set register_side [at_mean_arrival reg_clk]

@@ -44,18 +44,20 @@ set_load 10 [all_outputs]
 # ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] != "test_atspeed" } {
+    lappend timed_inputs $port
+  }
+}
+set_input_delay {*}$outside -max 2000 $timed_inputs
+set_input_delay {*}$outside -min 0 $timed_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# test_atspeed is a static test setting, held through every capture window,
-# and rst_n reaches the controllers' own registers on the raw functional
-# clocks, to which it is asynchronous, the register side through a two-flop
-# synchronizer. Both are given against scan_clk's registers, deep in that
-# tree, so the crossing bounds below cannot hold them.
-set_false_path -from [get_ports test_atspeed]
-set_false_path -from [get_ports rst_n] -to [get_clocks {clk reg_clk}]
+# test_atspeed is a static test setting, asynchronous to every clock, with no
+# input delay, and is bounded like the crossings.
+set_max_delay 1000 -from [get_ports test_atspeed]
 
 # controller crossings
 # The capture window starts on scan_clk and enters each controller's
