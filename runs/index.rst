@@ -17,9 +17,11 @@ ogm_slice      c066d96    routed, GDS     +29.4    0         +5.7    0         0
 ogm_slice      6dd712c    routed, GDS     +49.0    0         +20.4   0         0      3,965            slice_route.rst
 ogm_slice      (c)        routed, GDS     +27.8    0         +16.4   0         0      3,962            slice_route.rst
 ogm            c066d96    global route    --       --        --      --        --     --               top_cts_trial.rst
+ogm            ce3e384    routed          -112     (d)       -22     0         0      2,288 (top own)  top_route.rst
+ogm            9443d53    routed, GDS     -102.7   -2,077    -17.2   0         0      --               top_route.rst
 =============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
 The top's only failing endpoint was the ``reg_rst_n`` crossing, fixed in the RTL afterwards; the clk paths had +38.6 ps.
 The first synthesis and the choice of ``LANES`` are recorded in sizing.rst.
-Routed rows are sign-off's figures (extracted parasitics, every corner), with the cell area of standard cells only; (c) is the trial with 0.216 um M5 straps and no trim buffer, whose settings were not kept.
+Routed rows are sign-off's figures (extracted parasitics, every corner), with the cell area of standard cells only; (c) is the trial with 0.216 um M5 straps and no trim buffer, whose settings were not kept; (d) the first top's TNS is not in the sign-off report. The second top's figures are the flow's final report, since sign-off never read that layout.

@@ -8,14 +8,14 @@ It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice
 ![routed partition](doc/pictures/ogm_slice_route.png)
 
 The design is **not signed off**.
-Both levels are routed and streamed to GDS by `make`, and `signoff run` has run whole at both levels.
-The partition's sign-off is OPEN with two listed misses; the top's misses are listed in signoff/pending with their figures.
+Both levels are routed and streamed to GDS by `make`. `signoff run` has run whole on the routed partition and on the first routed top.
+The partition's sign-off is OPEN with two listed misses. The top has been routed twice but not yet judged whole with its GDS; its misses from the first layout's sign-off run are listed in signoff/pending (runs/top_route.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS), partition | 1.0 GHz | +49.0 ps setup, TOP_SETUP_PLACEHOLDER | runs/slice_route.rst, runs/signoff.csv |
+| core clock, slow corner (SS) | 1.0 GHz | partition +49.0 ps setup; top -102.7 ps (flow's final report of the second layout) | runs/slice_route.rst, runs/signoff.csv |
 | hold, fast corner, partition | met | +20.4 ps | same |
 | warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload`, sign-off bench |
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
@@ -27,15 +27,16 @@ The partition's sign-off is OPEN with two listed misses; the top's misses are li
 | SLVT share | at most 35% of cells | 28.85% in the placed partition | runs/own_checks.rst |
 | query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
 | DRC, LVS and routing, partition | clean | pass (ASAP7 has no LVS deck, so sign-off traces the GDS to the cells' pins; it has no antenna rules) | signoff |
-| top level | sign-off | TOP_RESULT_PLACEHOLDER | runs/top_route.rst |
+| top level | sign-off | not signed off: first layout's run failed on timing, clocks, IR (2.21%), crossings and its clone bug; second layout routed clean (0 router violations) but deleted before its run | runs/top_route.rst |
 
 Figures of paths that touch the SRAMs are estimates, because the SRAM ships a typical view only.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session); the top's floorplan, sixteen scan chains with lockup latches, clock tree balanced against the partitions' insertion delay, routing and GDS; bump feed points given to sign-off; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency.
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels with coverage and mutants passing; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session); the top's floorplan, sixteen scan chains with lockup latches (19,388 scan flops, 36 latches, traced on the clock-tree top), clock tree balanced against the partitions' insertion delay, routing and GDS; bump feed points given to sign-off; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency.
 
-Open: the misses in signoff/pending; the project's own checks on the final netlists (scan shift, BIST with stuck bits, flat timing, per-instance IR maps), which are written but have not given a passing verdict (runs/own_checks.rst).
+Open: the misses in signoff/pending; a whole sign-off run on a routed top with its GDS; the project's own checks on the final top (scan shift through the top's 16 chains, flat timing and per-instance IR maps), which are written and were tried on placed or clock-tree tops but not on a routed one.
+On the routed partition, the scan shift simulation (2 chains, 1,067 and 1,066 flops, shift, capture, shift) and the BIST simulation with a stuck bit in each buffer pass, and each fails on its bad inputs (runs/own_checks.rst).
 
 The RTL is frozen at commit ce3e384 (doc/plan.rst, RTL freeze): a later change to rtl/ needs a reason from a report, a review or a failing test.
 Mutant survivors are listed in runs/bench.rst.
