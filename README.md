@@ -24,7 +24,7 @@ The partition's sign-off is OPEN with two listed misses. The top has been routed
 | partition power, warp pass | | 29.1 mW (macros 19.4 mW, an estimate on a typical-only SRAM view) | signoff power |
 | static IR drop, partition | 0.6% | 0.650% (miss; 0.441% with wider M5 straps in a trial layout) | runs/slice_route.rst |
 | port register skew, partition | 50 ps | 63.7 ps (miss) | same |
-| SLVT share | at most 35% of cells | 28.85% in the placed partition | runs/own_checks.rst |
+| SLVT share | at most 35% of cells | 27.64% of 28,198 cells in the placed partition (make vt-mix on commit b58be26) | runs/own_checks.rst |
 | query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
 | DRC, LVS and routing, partition | clean | pass (ASAP7 has no LVS deck, so sign-off traces the GDS to the cells' pins; it has no antenna rules) | signoff |
 | top level | sign-off | not signed off: first layout's run failed on timing, clocks, IR (2.21%), crossings and its clone bug; second layout routed clean (0 router violations) but deleted before its run | runs/top_route.rst |
