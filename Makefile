@@ -8,7 +8,7 @@ STAMPS = build/stamps
 UNCHANGED = bash scripts/unchanged.sh
 
 RTL = $(wildcard rtl/*.sv)
-SLICE_INPUTS = $(RTL) flow/ogm_slice $(wildcard flow/sdc/ogm_slice_*.sdc) flow/orfs.mk
+SLICE_INPUTS = $(RTL) flow/ogm_slice flow/common $(wildcard flow/sdc/ogm_slice_*.sdc) flow/orfs.mk
 
 .PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources pictures signoff signoff-slice signoff-top early early-slice early-top \
         check-floorplan check-floorplan-bad clean

@@ -4,122 +4,44 @@ source $::env(SLICE_FLOW_DIR)/timing_report.tcl
 set block [ord::get_db_block]
 
 # leaf buffers at their registers
-# The top of the tree is H-shaped, and for the sparse registers on the root
-# clock (mostly pin registers) it leaves some leaf buffers at branch points up
-# to 90 um from their registers, or gives one buffer registers 85 um apart.
-# After routing their clock pins saw up to 110 ps of slew at the typical
-# corner, where sign-off allows 60. Each leaf's registers are split into
-# groups no wider than 24 um, every group gets its own copy of the leaf
-# buffer in its middle, and the tree's dummy loads stay with the first.
-proc slice_sink_groups { sinks } {
-  set limit [ord::microns_to_dbu 24.0]
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { max($width, $height) <= $limit } {
-    return [list $sinks]
-  }
-  set axis [expr { $width >= $height ? 0 : 1 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set cut 1
-  set widest -1
-  for {set i 1} {$i < [llength $sorted]} {incr i} {
-    set gap [expr { [lindex $sorted $i $axis] - [lindex $sorted [expr { $i - 1 }] $axis] }]
-    if { $gap > $widest } {
-      set widest $gap
-      set cut $i
-    }
-  }
-  return [concat [slice_sink_groups [lrange $sorted 0 [expr { $cut - 1 }]]] \
-    [slice_sink_groups [lrange $sorted $cut end]]]
-}
+# Copies of a register tree leaf (clkbuf_LEVEL_N__f_NET) join the nearest leaf
+# of the same level.
+source $::env(COMMON_FLOW_DIR)/clock_leaves.tcl
+split_clock_leaves $block {{^clkbuf_(\d+)_\d+__f_(.+)$} {clkbuf_%s_*__f_%s}} ogm_slice
 
-proc slice_middle { sinks } {
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  return [list [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }] \
-    [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]]
-}
-
-foreach net [$block getNets] {
-  if { [$net getSigType] != "CLOCK" } {
+# branch buffers far from all their loads
+# Where every load of a branch buffer of the register tree lies more than
+# 40 um away (the east pin registers of the first routed partition, about
+# 80 um from their branch point), each load had its own long wire and the
+# leaves there ended 60 ps after the rest. Such a buffer moves to the middle
+# of its loads, so one wire reaches them and each load's stub is short.
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_\d+_\d+_\d+_clk_regs$} [$inst getName]] } {
     continue
   }
-  set driver ""
-  set dummies {}
-  set sinks {}
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { [$iterm isOutputSignal] } {
-      set driver $inst
-    } elseif { [string match clkload* [$inst getName]] } {
-      lappend dummies $inst
-    } elseif { [[$iterm getMTerm] getName] == "CLK" } {
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y $iterm]
-    } else {
-      set leaf 0
+  lassign [$inst getLocation] driver_x driver_y
+  set loads {}
+  set near 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y]
+    if { abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 40.0] } {
+      set near 1
     }
   }
-  if { !$leaf || $driver == "" || [llength $sinks] == 0 || ![string match clkbuf* [$driver getName]] } {
+  if { $near || [llength $loads] == 0 } {
     continue
   }
-  set groups [slice_sink_groups $sinks]
-  lassign [$driver getLocation] driver_x driver_y
-  lassign [slice_middle [lindex $groups 0]] x y
-  if { [llength $groups] == 1 && abs($x - $driver_x) + abs($y - $driver_y) < [ord::microns_to_dbu 10.0] } {
-    continue
-  }
-  foreach inst [concat [list $driver] $dummies] {
-    $inst setLocation $x $y
-  }
-  set input_net [[$driver findITerm A] getNet]
-  set copy 0
-  foreach group [lrange $groups 1 end] {
-    incr copy
-    set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$copy]
-    set group_net [odb::dbNet_create $block [$net getName]_split_$copy]
-    $group_net setSigType CLOCK
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $group_net
-    foreach sink $group {
-      [lindex $sink 2] disconnect
-      [lindex $sink 2] connect $group_net
-    }
-    lassign [slice_middle $group] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-  puts [format "ogm_slice leaf buffer %s: %d registers in %d groups" [$driver getName] \
-    [llength $sinks] [llength $groups]]
+  lassign [clock_middle $loads] x y
+  $inst setLocation $x $y
+  puts [format "ogm_slice branch buffer %s: moved %.1f um to the middle of its %d loads" \
+    [$inst getName] [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] \
+    [llength $loads]]
 }
 
-# register tree trunk
-# The tree is balanced on placement estimates. After routing, the gated
-# branches (warp, integration, macros) arrived 28 to 37 ps later at the slow
-# corner, and 22 to 29 ps at the fast one, than the registers on the root
-# clock, which are mostly the pin registers that sign-off holds to the mean
-# arrival. One buffer ahead of the register tree's root, about 24 ps slow and
-# 13 ps fast, takes up most of it.
-set trunk_net [$block findNet clk_regs]
-if { $trunk_net == "NULL" } {
-  utl::error FLW 970 "the tree has no register trunk clk_regs"
-}
-set root_buffer [[$trunk_net getFirstOutput] getInst]
-set root_input [$root_buffer findITerm A]
-set source_net [$root_input getNet]
-set trim_buffer [odb::dbInst_create $block [$root_buffer getMaster] clock_regs_trim]
-set trim_net [odb::dbNet_create $block clk_regs_trim]
-$trim_net setSigType CLOCK
-$root_input disconnect
-[$trim_buffer findITerm A] connect $source_net
-[$trim_buffer findITerm Y] connect $trim_net
-$root_input connect $trim_net
-lassign [$root_buffer getLocation] x y
-$trim_buffer setLocation $x $y
-$trim_buffer setPlacementStatus PLACED
 detailed_placement
 
 # tree buffers' supply
@@ -133,6 +55,59 @@ unset_output_delay [all_outputs]
 set ::clock_tree_built 1
 source $::env(SLICE_SDC_FILE)
 estimate_parasitics -placement
+
+# register tree trunk
+# The tree is balanced on placement estimates, and the sparse pin registers
+# on the root clock, which sign-off holds to within 50 ps of the mean
+# arrival, land early or late by the run. In the first routed partition they
+# were early, and one buffer ahead of the register tree's root (about 24 ps
+# slow, 13 ps fast) took most of it; in the run after the east branch moved
+# they were 15 to 65 ps late with it (runs/slice_route.rst). The buffer goes
+# in only where the pin registers' range, midway between the corners, lies
+# more than half its delay before the mean.
+proc slice_pin_midrange { } {
+  set ranges [dict create]
+  foreach entry [slice_pin_register_offsets] {
+    lassign $entry pin corner offset
+    if { ![dict exists $ranges $corner] } {
+      dict set ranges $corner [list $offset $offset]
+    }
+    lassign [dict get $ranges $corner] low high
+    dict set ranges $corner [list [expr { min($low, $offset) }] [expr { max($high, $offset) }]]
+  }
+  set sum 0.0
+  dict for {corner range} $ranges {
+    set sum [expr { $sum + ([lindex $range 0] + [lindex $range 1]) / 2.0 }]
+  }
+  return [expr { $sum / [dict size $ranges] }]
+}
+
+set midrange [slice_pin_midrange]
+if { $midrange < -9.0 } {
+  set trunk_net [$block findNet clk_regs]
+  if { $trunk_net == "NULL" } {
+    utl::error FLW 970 "the tree has no register trunk clk_regs"
+  }
+  set root_buffer [[$trunk_net getFirstOutput] getInst]
+  set root_input [$root_buffer findITerm A]
+  set source_net [$root_input getNet]
+  set trim_buffer [odb::dbInst_create $block [$root_buffer getMaster] clock_regs_trim]
+  set trim_net [odb::dbNet_create $block clk_regs_trim]
+  $trim_net setSigType CLOCK
+  $root_input disconnect
+  [$trim_buffer findITerm A] connect $source_net
+  [$trim_buffer findITerm Y] connect $trim_net
+  $root_input connect $trim_net
+  lassign [$root_buffer getLocation] x y
+  $trim_buffer setLocation $x $y
+  $trim_buffer setPlacementStatus PLACED
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  puts [format "ogm_slice trunk: pin registers centred %.1f ps about the mean, trim buffer added" $midrange]
+} else {
+  puts [format "ogm_slice trunk: pin registers centred %.1f ps about the mean, no trim buffer" $midrange]
+}
 
 slice_report_timing "clock tree"
 

@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] pin_registers.tcl]
 
 proc slice_sink_group { name } {
   switch -regexp -- $name {
@@ -53,4 +54,5 @@ proc slice_report_timing { stage } {
   report_checks -path_delay min -scenes fast -fields {slew cap fanout} -format full_clock
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
+  slice_report_pin_registers $stage
 }
