@@ -4,6 +4,7 @@ export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export OGM_FLOW_DIR = $(PROJECT_ROOT)/flow/ogm
+export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
 export WORK_HOME ?= $(PROJECT_ROOT)/build/ogm
 
 # partition views

@@ -27,6 +27,56 @@ foreach clone [$block getInsts] {
   odb::dbNet_destroy $clone_net
 }
 
+# leaf buffers at their registers
+# The spine's leaves spread their registers over up to 140 um along the spine,
+# and repair then buffered the leaf nets as long wires: the third top run had
+# leaves of 105 ps at the fast corner and hold misses of 78 ps at the port
+# registers and 172 ps in shift mode behind them. Copies of a leaf join the
+# nearest leaf of the same tree.
+source $::env(COMMON_FLOW_DIR)/clock_leaves.tcl
+split_clock_leaves $block {{^clkbuf_leaf_\d+_(.+)$} {clkbuf_leaf_*_%s}} ogm
+
+# long tree wires
+# The leaves of the port registers at the die's east and west edges hang
+# 140 um from their branch buffers. That wire's delay is the same at every
+# corner while the rest of the tree scales with the cells, so the odometry
+# registers came 54 ps before the mean at the slow corner and 127 ps after it
+# at the fast one, and hold repair ran out of setup slack on their inputs.
+# A repeater halfway along every tree wire longer than 70 um splits it.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set repeaters 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set input [$inst findITerm A]
+  set input_net [$input getNet]
+  if { $input_net == "NULL" || [$input_net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$input_net getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$input getAvgXY] found x y
+  if { abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 70.0] } {
+    continue
+  }
+  incr repeaters
+  set repeater [odb::dbInst_create $block $repeater_master clock_repeater_$repeaters]
+  set repeater_net [odb::dbNet_create $block clock_repeater_net_$repeaters]
+  $repeater_net setSigType CLOCK
+  $input disconnect
+  [$repeater findITerm A] connect $input_net
+  [$repeater findITerm Y] connect $repeater_net
+  $input connect $repeater_net
+  $repeater setLocation [expr { ($x + $driver_x) / 2 }] [expr { ($y + $driver_y) / 2 }]
+  $repeater setPlacementStatus PLACED
+}
+puts "ogm tree wires: $repeaters repeaters"
+detailed_placement
+
 # partition latency
 # The tree builder balances the top's registers against the partitions'
 # clock pins plus the insertion delay of their view, but overshoots: in the
@@ -142,6 +192,7 @@ puts [format "ogm partition latency: pins %.1f ps, insertion %.1f ps, registers 
   [expr { [slice_pin_arrival] * 1e12 }] [expr { $insertion * 1e12 }] [expr { [register_arrival] * 1e12 }] \
   [expr { $before * 1e12 }] $removed]
 detailed_placement
+source $::env(OGM_FLOW_DIR)/controller_clocks.tcl
 global_connect
 
 # port budgets against the built tree

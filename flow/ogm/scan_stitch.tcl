@@ -1,6 +1,15 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+# The scan outputs' port buffers are the same cell as the flow's own output
+# buffers.
+set port_master [$db findMaster BUFx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if { [regexp {^output\d+$} [$inst getName]] } {
+    set port_master [$inst getMaster]
+    break
+  }
+}
 
 source $::env(OGM_FLOW_DIR)/scan_clock.tcl
 
@@ -209,7 +218,23 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
     set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
     $slice_out connect $out_net
   }
-  $scan_out connect $out_net
+
+  # port buffer
+  # The flow buffers the ports before the chains exist, so each scan output
+  # gets its buffer here, at its pin, as the other outputs have theirs. The
+  # first routed top had none, and the partition's pin drove up to 1 mm of
+  # wire to the port with 2.2 ns of slew (runs/top_route.rst).
+  set port_buffer [odb::dbInst_create $block $port_master scan_out_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  [$port_buffer findITerm A] connect $out_net
+  [$port_buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth]) }]
+  set y [expr { min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight]) }]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
 
   puts "ogm scan chain $chain: $count top registers, then [$slice getName] scan_in\[[expr { $chain % 2 }]\]"
 }
