@@ -16,6 +16,7 @@ ogm            78b60aa    placed          +28.4    0         --      --        -
 ogm_slice      c066d96    routed, GDS     +29.4    0         +5.7    0         0      3,925            slice_route.rst
 ogm_slice      6dd712c    routed, GDS     +49.0    0         +20.4   0         0      3,965            slice_route.rst
 ogm_slice      (c)        routed, GDS     +27.8    0         +16.4   0         0      3,962            slice_route.rst
+ogm_slice      fc67e25    routed, GDS     +41.5    0         +17.8   0         0      3,960            slice_route.rst
 ogm            c066d96    global route    --       --        --      --        --     --               top_cts_trial.rst
 ogm            ce3e384    routed          -112     (d)       -22     0         0      2,288 (top own)  top_route.rst
 ogm            9443d53    routed, GDS     -102.7   -2,077    -17.2   0         0      --               top_route.rst

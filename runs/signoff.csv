@@ -3,15 +3,15 @@ ogm_slice,bench_integrate_cycles,1024
 ogm_slice,bench_warp_cycles,1024
 ogm_slice,bench_warp_end_ns,5883.5
 ogm_slice,bench_warp_start_ns,4860.5
-ogm_slice,cell_area_um2,3964.77
+ogm_slice,cell_area_um2,3959.68
 ogm_slice,core_area_um2,18662.4
 ogm_slice,die_area_um2,19712.2
 ogm_slice,excepted_endpoints,0
 ogm_slice,exceptions,2
-ogm_slice,hold_slack_ns,0.020384
+ogm_slice,hold_slack_ns,0.017836
 ogm_slice,period_ns,1
-ogm_slice,power_mw,29.0983
-ogm_slice,setup_slack_ns,0.049
+ogm_slice,power_mw,29.1128
+ogm_slice,setup_slack_ns,0.041534
 ogm_slice,synth_cells,28489
 ogm_slice,timed_endpoints,9178
-ogm_slice,wire_length_um,210652
+ogm_slice,wire_length_um,212508

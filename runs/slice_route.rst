@@ -43,11 +43,10 @@ Fixes for the next run
 * The hold margin is 25 ps, since hold inside a partition reads worse in flat timing than alone.
 * The RTL assertions are checked only after each module's reset has been seen low (simulation only, so synthesis reads the same code).
 
-Second run: the delivered layout
-================================
+Second run
+==========
 
-The same flow with those fixes, still with the trim buffer and 0.12 um M5 straps (the committed settings, so ``make`` rebuilds this layout), ran in 46 minutes on 8 threads.
-Its layout is the one that the top uses.
+The same flow with those fixes, still with the trim buffer and 0.12 um M5 straps, ran in 46 minutes on 8 threads (commit 6dd712c).
 
 ``signoff run signoff/ogm_slice.toml``: 25 checks pass, among them slack in both modes at every corner, electrical, equivalence, gate simulation of both netlists from random starts, LVS, DRC, routing and power (29.1 mW in the warp pass).
 Two fail:
@@ -70,4 +69,42 @@ Trial: wider M5 straps, no trim buffer
 A third run, in a separate build folder, had 0.216 um M5 straps and no trim buffer ahead of the register trunk.
 Its drop fell to 0.441%, and every check but port skew passed, which rose to 87.8 ps: without the trim buffer the pin registers' mean moved, but the late leaf (``sat_min[0]`` at 448 ps) stayed.
 The wider straps are the fix for the drop. The skew needs the late leaves rebuilt nearer their registers, which neither run did.
-It was not carried into the delivered layout, because the top had already been routed on the second run's views and there was no time to route it again.
+It was not carried into the layout of that session, because the top had already been routed on the second run's views.
+
+Fourth run: the delivered layout
+================================
+
+The trial's late leaves were read from its tree before routing. Leaf ``clkbuf_4_10__f_clk_regs`` and its neighbours on the east side hung on one branch buffer 80 to 95 um away, each leaf and each split copy by a wire of its own, and their input arrived 60 ps after the other leaves'. Commit fc67e25 changes three things in the tree hook and keeps the 0.216 um M5 straps:
+
+* a branch buffer whose loads all lie more than 40 um away moves to their middle (``clkbuf_3_5_0_clk_regs``, 94 um),
+* a split copy of a register tree leaf takes the input net of the nearest leaf of the same level, not its own leaf's,
+* the trim buffer goes in only where the pin registers come out early. They were 15 ps late on average here, so it was left out.
+
+Each stage's log now gives the pin registers' spread about the mean arrival of all registers:
+
+===============  ===================  ===================
+stage            slow                 fast
+===============  ===================  ===================
+clock tree       -10.5 to +44.3 ps    -7.4 to +32.5 ps
+global route     -22.4 to +38.3 ps    -17.0 to +28.8 ps
+final            -16.7 to +41.5 ps    -12.0 to +31.7 ps
+===============  ===================  ===================
+
+The layout was built in a separate folder from the power grid onward, on the second run's synthesis and floorplan, whose inputs had not changed, and then took the place of the build folder, with the stamps recorded for commit fc67e25. Detailed routing ended with no violation.
+
+``signoff run signoff/ogm_slice.toml --record`` on it::
+
+    SIGNOFF PASS ogm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+==========================  =====================  =========
+check                       figure                 limit
+==========================  =====================  =========
+setup slack, SS             +41.5 ps               0
+hold slack, FF              +17.8 ps               0
+ir, VSS / VDD               0.448% / 0.401%        0.6%
+port skew, SS / TT / FF     41.5 / 35.4 / 31.7 ps  50 ps
+clock pin slew, TT          35.7 ps                60 ps
+power, warp pass            29.1 mW                --
+==========================  =====================  =========
+
+The worst pin register is ``sat_max[3]`` (402.7 ps against a mean of 361.1 ps at SS). The first run of this check failed only on the two rows in signoff/pending that nothing failed under any more; they were removed and the run repeated. The mutant check passed with survivors listed in bench.rst.
