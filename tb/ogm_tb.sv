@@ -1364,6 +1364,50 @@ module ogm_tb;
     quiesce();
   endtask
 
+  // STATUS after rst_n alone shows ready and nothing of an earlier BIST
+  task automatic check_status_after_reset(string when);
+    logic [31:0] status;
+    bit reached;
+    wait_clear();
+    wait_status(STATUS_READY, 1'b1, 100, reached);
+    read_status(status);
+    if (status !== 32'h0000_0001)
+      fail($sformatf("STATUS %h after rst_n %s, expected 00000001", status, when));
+    check_random_columns(2);
+  endtask
+
+  task automatic bist_under_core_reset();
+    logic [31:0] status;
+    bit reached;
+
+    // after a finished BIST
+    read_status(status);
+    if (!status[STATUS_BIST_DONE])
+      fail($sformatf("STATUS %h before rst_n, expected BIST done", status));
+    core_reset(CORE_RESET_CYCLES);
+    check_status_after_reset("after a finished BIST");
+    bist_and_check(1'b0);
+    check_random_columns(4);
+
+    // in the middle of BIST, with transfers waiting
+    fill_grid(100, 2);
+    quiesce();
+    reg_write_value(REG_CTRL, 32'd1);
+    wait_status(STATUS_BIST_ACTIVE, 1'b1, 400, reached);
+    if (!reached)
+      fail("STATUS never shows BIST active");
+    for (int k = 0; k < 6; k++)
+      offer_evidence(beat(20 + k, 40, same_deltas(2 + k)));
+    offer_path(request(40, 0, 1, 7));
+    wait_cycles($urandom_range(200, 4000));
+    core_reset(CORE_RESET_CYCLES);
+    check_status_after_reset("in the middle of BIST");
+    quiesce();
+    check_touched_columns(4);
+    bist_and_check(1'b0);
+    check_random_columns(4);
+  endtask
+
   task automatic test_bist();
     fill_grid(800, 12);
     quiesce();
@@ -1387,6 +1431,9 @@ module ogm_tb;
     fill_grid(200, 4);
     quiesce();
     check_touched_columns(6);
+
+    // rst_n alone after BIST and during it
+    bist_under_core_reset();
   endtask
 
   task automatic test_random();
