@@ -70,9 +70,33 @@ The partition's draw also leaves two survivors that the list above had left out,
 - ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (survivor 7).
   It changes ``qry_occ`` only between valid outputs, and the top reads it only with ``qry_occ_valid``.
 - ``rtl/ogm_integ.sv:53``, ``in_flight`` stuck at 0 (survivor 101), so an update in flight reads its bank as well.
-  The forwarding run does not expose it, and it still needs a test.
+  The forwarding run now also sends path requests right behind updates to one word at distances 1 to 3, interleaved with another word of the same bank, and checks the results and the columns against the model. The mutant survives this run too (see below).
+  The update still takes its base word from M, W1 or W2, so the extra read loads a capture register that nothing reads in the next cycle, or meets the write-back to the same bank, where the write takes the port.
+  It can change an output only when an update and a query reach the partition in the same cycle, and the command's proof, which leaves the partition's inputs free, finds a difference that way (``Networks are not equivalent.`` in frame 3).
+  The partition's interface excludes that case and the distributor never issues it, so no run of the top's bench can show the mutant. It stays listed.
 
 Eight partition mutants were set aside by the command's rule (idle RAM pins, unused reads or word order, or scan mode) without proof.
+
+Queries behind updates in flight
+================================
+
+The forwarding run with the new path requests was run at both levels with ``-j 2``, in build/signoff/tbhelp2.slice.bench, tbhelp2.slice.mutants, tbhelp2.top.bench and tbhelp2.top.mutants::
+
+    PASS  bench        14 of 14 items passed, 155 s     (ogm_slice)
+    PASS  coverage     3 of 3 items passed, 303 s       (ogm_slice)
+    PASS  mutants      2 of 2 items passed, 501 s       (ogm_slice)
+    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    note: survivor 101 (control): rtl/ogm_integ.sv:53: u_integ.in_flight stuck at 0
+
+    PASS  bench        16 of 16 items passed, 170 s     (ogm)
+    PASS  coverage     3 of 3 items passed, 365 s       (ogm)
+    PASS  mutants      2 of 2 items passed, 1107 s      (ogm)
+    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The survivors are the same as in the earlier runs, and the workload's figures are unchanged.
+A scratch build of the bench (not committed) with the mutated partition RTL of this draw recorded every ready, result, register and scan output of the top in every clk cycle. All eleven runs gave the same record with mutant 101 on and with no mutant, which agrees with the reasoning above.
 
 Stricter register-port checks
 =============================

@@ -658,6 +658,7 @@ module ogm_tb;
   task automatic test_forwarding();
     longint start;
     logic [31:0] deltas;
+    int row;
 
     // a base to add to, so that a lost update shows
     for (int y = 8; y < 14; y++)
@@ -723,6 +724,23 @@ module ogm_tb;
     check_column(0, 14);
     for (int k = 0; k < 24; k++)
       check_column(16 * (k % 4) + (k / 4), 8 + 2 * (k % 3));
+
+    // queries behind updates in flight
+    for (int distance = 1; distance <= 3; distance++) begin
+      row = 14 + 4 * distance;
+      wait_ready();
+      start = cycle + 2;
+      offer_evidence(beat(66, row, same_deltas(3)), start);
+      for (int k = 1; k < distance; k++)
+        offer_evidence(beat(80 + k, row + 2 * (k % 2), random_deltas()), start + k);
+      offer_evidence(beat(64, row, same_deltas(2)), start + distance);
+      offer_path(request(row, 0, 0, 0), start + distance);
+      offer_path(request(row + 2, 0, 0, 2), start + distance + 1);
+      offer_path(request(row, 0, 0, 2), start + distance + 2);
+      quiesce();
+      for (int x = 64; x < 67; x++)
+        check_column(x, row);
+    end
 
     // random streams over two rows of one bank
     for (int k = 0; k < 300; k++)
