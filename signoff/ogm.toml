@@ -32,7 +32,7 @@ sdc = ["flow/sdc/ogm_shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout, through the partitions' chain inputs, which the RTL ties low; functional mode holds the test inputs low"
 
