@@ -449,11 +449,15 @@ module ogm_distrib #(
 
 `ifndef SYNTHESIS
   // checks
-  // they start once reset has acted, because registers start random
-  bit checking = 1'b0;
+  // They start once a reset has been held for eight cycles, because
+  // registers start random and the reset pipeline can pulse for a cycle or two
+  // before the real reset arrives.
+  bit          checking     = 1'b0;
+  int unsigned reset_cycles = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles >= 7) begin
       checking <= 1'b1;
     end
   end
