@@ -406,6 +406,8 @@ Resets
 
 Both resets are active low and synchronous to their own clock, because no ASAP7 scan flop has an asynchronous reset, and each clock runs while its reset is asserted.
 ``rst_n`` is registered at the top's port and again at each partition's pins, so a partition enters and leaves reset two cycles after the top.
+The register-side scan clock controller takes ``rst_n`` through a register on ``clk`` and a two-flop synchronizer on ``reg_clk``, so that its crossing starts at a register.
+The tester holds ``rst_n`` high while ``scan_en`` is high, and the shift-mode constraints hold it there by case analysis.
 Their minimum lengths and what each does alone are in the interface specification.
 
 Scan
@@ -425,7 +427,7 @@ At the top, each register belongs to the segment of the controller that clocks i
 A chain holds, in order, its share of the core segment, of the register port side and of the ``scan_clk`` registers, then its partition's chain.
 Starting with the core registers lets ``scan_in``, which the functional constraints give against ``clk``, meet a ``clk`` register first.
 A lockup latch (DLLx1, open while its clock is low) follows the last register of every segment, clocked from that register's own clock pin, because the next segment or the partition is clocked from another branch of the tree.
-The controllers' pulse shift registers and the register-side reset synchronizer run on the raw functional clocks, which are not ``scan_clk`` while shifting, so they are not scan flops (12 registers).
+The controllers' pulse shift registers, the register-side reset synchronizer and the ``clk`` register ahead of it run on the raw functional clocks, which are not ``scan_clk`` while shifting, so they are not scan flops (13 registers).
 
 
 Floorplan

@@ -23,9 +23,17 @@ module ogm_test (
   );
 
   // core reset into the register clock controller
+  // The synchronizer samples a register on clk rather than the pin, so that the
+  // crossing's bound counts from a clock edge and not from the pin's budget.
+  logic clk_reset_n;
+
+  always_ff @(posedge clk) begin
+    clk_reset_n <= rst_n;
+  end
+
   ogm_sync u_register_reset_sync (
     .clk(reg_clk),
-    .d  (rst_n),
+    .d  (clk_reset_n),
     .q  (register_reset_n)
   );
 

@@ -65,9 +65,9 @@ reason = "request fields and read data are held still by the handshake while the
 # resets
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["u_test.clk_reset_n"]
 to = ["u_test.u_register_reset_sync.first_stage"]
-reason = "the core reset enters the register-side scan clock controller through its own two-flop synchronizer"
+reason = "the core reset, registered on clk, enters the register-side scan clock controller through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

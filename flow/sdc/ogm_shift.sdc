@@ -36,6 +36,10 @@ set_case_analysis 1 [get_ports scan_en]
 # network ignores a constant select and would put every register on clk or
 # reg_clk as well, so those arcs are disabled by name too.
 set_disable_timing -from A1 -to Y [get_cells {*u_mode_select?u_select *u_shift_select?u_select}]
+# The tester holds rst_n deasserted while shifting. Its paths into the
+# controllers' pulse registers would otherwise cross from scan_clk into clk
+# behind a 2 ns input budget, which the crossing bound cannot hold.
+set_case_analysis 1 [get_ports rst_n]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
