@@ -67,6 +67,31 @@ proc walk { insts target } {
   return $order
 }
 
+# synchronizer stages
+# A synchronizer's first stage must feed its second stage alone, so it is moved
+# to just ahead of that stage, or to the front of the segment where the stage
+# is not in it. It then never ends a segment and feeds no lockup latch.
+proc keep_stages_together { order } {
+  set first_stages {}
+  set rest {}
+  foreach inst $order {
+    if { [regexp {/first_stage(\\?\[\d+\\?\])?\$} [$inst getName]] } {
+      lappend first_stages $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  foreach first $first_stages {
+    set partner [string map {/first_stage /q} [$first getName]]
+    set index [lsearch -exact [lmap inst $rest { $inst getName }] $partner]
+    if { $index < 0 } {
+      set index 0
+    }
+    set rest [linsert $rest $index $first]
+  }
+  return $rest
+}
+
 # partitions and their chain inputs
 set slices [dict create]
 foreach inst [$block getInsts] {
@@ -164,7 +189,7 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
     if { [llength $segment] == 0 } {
       continue
     }
-    set order [walk $segment $target]
+    set order [keep_stages_together [walk $segment $target]]
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
