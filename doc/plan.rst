@@ -493,3 +493,14 @@ RTL freeze
 
 The RTL is frozen at commit ce3e384, the last change that the routed runs and sign-off of both levels called for (gate simulation from random starts).
 A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit.
+
+Changes after the freeze:
+
+=========  ==========================================================================================
+commit     reason
+=========  ==========================================================================================
+0412c66    gate simulation of the final top failed from seed3: the checkers armed on a one-cycle
+           pulse of the partitions' reset from the top's random reset pipeline
+5380f63    sign-off slack: ``rst_n`` crossed into the reg_clk reset synchronizer from the pin, whose
+           budget alone used most of the 1 ns crossing bound (-469 ps at SS)
+=========  ==========================================================================================

@@ -2,8 +2,8 @@
 Top: routed layouts
 ===================
 
-The top was routed twice on the views of the delivered partition (runs/slice_route.rst).
-Neither layout has been judged whole by sign-off with its GDS, so the top is not signed off and its misses stand in signoff/pending with the figures of the first layout.
+The top was routed three times on views of the delivered partition (runs/slice_route.rst).
+The third layout is the first that sign-off judged whole with its GDS; its misses stand in signoff/pending.
 
 First layout
 ============
@@ -47,10 +47,48 @@ The controller mux no longer shows in the slew report.
 ``make top-sources`` was then run to write the bump feed points. Its prerequisite ``top-final`` saw the constraints changed by commit 1e843dc and rebuilt the top from synthesis, which deleted this layout before sign-off read it.
 The rebuild was still running when the session ended.
 
-What the next run needs
-=======================
+Third layout
+============
 
-* The register-side clock tree delayed to the core tree's latency, so that shift mode has one balanced scan_clk.
-* A port buffer at each scan output after stitching.
-* Hold repair at the top's input port registers with more margin.
-* A whole sign-off run on the rebuilt layout, with its GDS.
+Flow inputs of commit 6e33269 on the partition views of fc67e25: the register-side tree delayed to the core's mean arrival, repeaters halfway along clock wires over 70 um, leaves split into groups of at most 24 um, and port buffers on the scan outputs.
+Detailed routing ended with no violation.
+``signoff run signoff/ogm.toml --record`` on it passed 16 checks (lock, design, bench, coverage, mutants, size, structure, frozen, placement, macros, grid, routing, power, corners, parasitics, sdc, exceptions, goals among them) and failed or left open the rest:
+
+==============  ===================================================================================
+check           result
+==============  ===================================================================================
+setup, func     -469 ps at SS, ``rst_n`` into the reg_clk reset synchronizer: the pin's budget
+                starts at the mean clock arrival (0.87 ns), so the 1 ns crossing bound cannot hold
+setup, func     -84 ps at SS, u_xform's warp coefficients into u_slice0 and u_slice4, where a
+                BUFx3 drove 55 fF to the pins with 482 ps of slew; 91 endpoints miss in all
+setup, shift    -2.39 ns at SS, ``rst_n`` into the pulse registers, from a 2 ns budget on scan_clk
+hold            -25.5 ps at SS, -21.6 ps at TT, -20.9 ps at FF, ``u_slice0/qry_occ[0]`` into
+                ``u_reduce/raw_data[0]`` (two or three endpoints)
+port skew       61.0 ps at func SS (84 of 171 port registers over 50 ps); 48.6 ps at TT, 41.5 ps
+                at FF
+electrical      12 pins over 320 ps of slew, up to 367.8 ps, on placement buffers
+crossings       a chain segment ends on ``u_reg_cdc.u_ack_sync.first_stage``, which feeds a lockup
+gatesim         11 of 22 fail from seed3: the top's reset pipeline starts random and gave the
+                partitions a one-cycle reset, which armed a checker in ``ogm_banks``
+equiv           14 partition chain inputs differ from the synthesized netlist
+rtl             286 registers of u_xform and 48 partition inputs differ from the RTL
+ir              2.21% on VSS and 2.08% on VDD against 1.8%
+drc             48,510 markers of M4.AUX.3, M4.S.1, M4.S.2, M4.W.3 and M5.AUX.3 in 416 of 2,079
+                windows
+lvs             one short of VDD, VSS, ``_011_`` and ``_034_`` at (99.66, 130.11) on M4
+==============  ===================================================================================
+
+Figures of that run: 239.7 mW, 2,289.7 um2 of the top's own cells, 244,170 um of wire.
+The scan shift simulation passed through all 16 chains (own check, runs/own_checks.rst).
+
+Causes and fixes, all in the next run's inputs:
+
+* The reg_clk synchronizer now samples a register on clk (5380f63), and the shift constraints hold ``rst_n`` high, as the tester does (the input budget on scan_clk cannot meet a crossing bound of one clk period).
+* The GDS merge adds cells of the same name together. Both levels' grids generate vias called ``VIA45_1_2_58_58`` of different sizes, so every via of the top's grid got the partition's larger M4 and M5 as well. These shapes give all the DRC markers outside the partitions and the LVS short, where a top M4 wire crosses one. The partition's GDS now has its vias renamed as soon as its flow writes it (scripts/gds/unique_vias.py), so that both levels' sign-off read the same file. Of the markers, 9,434 lie inside the partitions, most at vias onto the SRAM pins, which the merged GDS does not draw. This was found by reading the markers against the GDS, not by a second sign-off run.
+* Each partition's current enters the drop analysis at the middle of each of its M6 supply pins, up to 1.7 um from the nearest M7 strap. A pair of M7 straps over each partition's centre line gave 1.36% on VSS and 1.52% on VDD when the drop analysis was rerun on this layout's database with the new grid.
+* The partitions' input pins have no transition limit in their views, so repair left the long warp coefficient nets to the far partitions unbuffered. The SDC now sets the library's 320 ps on the whole design.
+* The flow's hold repair after global routing stalled on shift paths with scan_en free. A second pass with the functional constraints alone now aims 30 ps above hold.
+* The scan stitch keeps a synchronizer's first stage just ahead of its second stage (a259384), and gates each partition chain input with scan_en, so that in functional mode it equals the RTL's tie-low.
+* The checkers arm only after a reset held for eight cycles (0412c66).
+
+Port skew at SS is not addressed by these changes.
