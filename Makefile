@@ -49,6 +49,7 @@ slice-final: slice-place
 	  echo "slice-final: inputs unchanged"; \
 	else \
 	  $(SLICE_FLOW) finish && \
+	  klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd prefix=ogm_slice_ -r scripts/gds/unique_vias.py && \
 	  $(UNCHANGED) record $(STAMPS)/slice-final $(SLICE_INPUTS); \
 	fi
 

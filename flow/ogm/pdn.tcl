@@ -31,7 +31,16 @@ add_pdn_connect -grid top -layers {M5 M6}
 # M7 straps
 # They cross every partition and drop onto its M6 supply pins. VDD and VSS
 # alternate every 5.44 um (85 M7 tracks), which leaves 90% of M7 to signals.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 2.72
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.896 -pitch 10.88 -offset 3.104
+
+# M7 pair over each partition's centre line
+# Sign-off's drop analysis feeds a partition's current in at the middle of
+# each of its M6 supply pins. Without a strap there, that current ran up to
+# 1.7 um along the 0.288 um pin to the nearest one, and the drop was 2.21%.
+# The pitch is the partitions' 187.488 um rounded to M7 tracks, and the
+# straps above are offset so that none comes within 0.3 um of a pair.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 187.52 -offset 96.928 \
+  -number_of_straps 4
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
 # M8 and M9 mesh

@@ -200,6 +200,7 @@ unset_input_delay [all_inputs -no_clocks]
 unset_output_delay [all_outputs]
 set ::clock_tree_built 1
 source $::env(OGM_SDC_FILE)
+source $::env(OGM_FLOW_DIR)/partition_hold.tcl
 estimate_parasitics -placement
 report_clock_latency
 report_worst_slack -max

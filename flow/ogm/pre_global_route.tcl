@@ -1,2 +1,3 @@
 source $::env(OGM_FLOW_DIR)/scan_enable.tcl
 top_free_scan_enable
+source $::env(OGM_FLOW_DIR)/partition_hold.tcl

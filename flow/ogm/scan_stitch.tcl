@@ -11,6 +11,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+
+# scan_en behind its port buffer, where it has one
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_enable_net getITerms]
+if { [llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
+  set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
 source $::env(OGM_FLOW_DIR)/scan_clock.tcl
 
 proc segment_of { inst } {
@@ -219,7 +228,20 @@ for { set chain 0 } { $chain < 16 } { incr chain } {
   set slice_out [$slice findITerm "scan_out\[[expr { $chain % 2 }]\]"]
   set tie_net [$slice_in getNet]
   $slice_in disconnect
-  $slice_in connect $previous
+
+  # chain input gate
+  # The RTL ties the partition's chain input low. An AND with scan_en keeps it
+  # low in functional mode, so the layout still matches the RTL there.
+  set gate [odb::dbInst_create $block $gate_master scan_in_gate_$chain]
+  set gate_net [odb::dbNet_create $block scan_in_gate_${chain}_y]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $gate_net
+  $slice_in connect $gate_net
+  lassign [$lockup getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
   if { $tie_net != "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0 } {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     if { [string match TIE* [[$tie getMaster] getName]] } {

@@ -43,6 +43,12 @@ set_disable_timing -from B1 -to Y [get_cells *u_mode_select?u_select]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# partition inputs
+# The partitions' views give their input pins no transition limit, so the
+# library's 320 ps is set on the whole design. Repair then buffers the long
+# nets to the far partitions, which reached 482 ps at their pins.
+set_max_transition 320 [current_design]
+
 # streaming ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -45,6 +45,12 @@ set_case_analysis 1 [get_ports rst_n]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# partition inputs
+# The partitions' views give their input pins no transition limit, so the
+# library's 320 ps is set on the whole design. Repair then buffers the long
+# nets to the far partitions, which reached 482 ps at their pins.
+set_max_transition 320 [current_design]
+
 # ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
