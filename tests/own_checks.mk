@@ -201,7 +201,8 @@ flat-timing:
 	$(call flat_timing,fast,$(FLAT_SLICE_SPEF_fast)) $(OWN_BUILD)/flat_timing/fast || fast=1; \
 	test $$slow$$fast = 00
 
-# a missing partition SPEF must fail on reading it, and clk at 500 ps on setup
+# a missing partition SPEF must fail on reading it, clk at 500 ps on setup,
+# and test_atspeed without its set_max_delay on check_setup
 flat-timing-bad:
 	rm -rf $(OWN_BUILD)/flat_timing-bad
 	mkdir -p $(OWN_BUILD)/flat_timing-bad
@@ -215,6 +216,13 @@ flat-timing-bad:
 	  $(call flat_timing,slow,$(FLAT_SLICE_SPEF_slow)) $(OWN_BUILD)/flat_timing-bad/tight \
 	  > $(OWN_BUILD)/flat_timing-bad/tight.log 2>&1
 	grep '^flat-timing: FAIL slow func, .*setup slack -' $(OWN_BUILD)/flat_timing-bad/tight.log
+	grep -v '^set_max_delay 1000 -from \[get_ports test_atspeed\]$$' flow/sdc/ogm_func.sdc \
+	  > $(OWN_BUILD)/flat_timing-bad/ogm_func_unbounded.sdc
+	! cmp -s flow/sdc/ogm_func.sdc $(OWN_BUILD)/flat_timing-bad/ogm_func_unbounded.sdc
+	! FLAT_MODES=func FUNC_SDC=$(OWN_BUILD)/flat_timing-bad/ogm_func_unbounded.sdc \
+	  $(call flat_timing,slow,$(FLAT_SLICE_SPEF_slow)) $(OWN_BUILD)/flat_timing-bad/unbounded \
+	  > $(OWN_BUILD)/flat_timing-bad/unbounded.log 2>&1
+	grep '^flat-timing: FAIL slow func, .*check_setup has 1 warnings' $(OWN_BUILD)/flat_timing-bad/unbounded.log
 
 # each partition instance's top-level drop plus the partition's own, at 1.25
 # times the warp-pass power

@@ -223,6 +223,24 @@ set channel [open $out/check_setup.txt w]
 puts $channel $setup_check
 close $channel
 set warnings [regexp -all -line {^Warning: .*} $setup_check]
+
+# An input that the SDC bounds by set_max_delay alone, with no budget, has no
+# input delay on purpose, so that warning is taken back for it.
+set max_delay_inputs {}
+if { [regexp {Warning: There (?:is|are) \d+ input ports? missing set_input_delay\.\n((?:  \S+\n?)+)} $setup_check -> listed] } {
+  set unbounded 0
+  foreach port $listed {
+    if { [regexp -line "^set_max_delay \[0-9.\]+ -from \\\[get_ports $port\\\]\$" $sdc_text] } {
+      lappend max_delay_inputs $port
+    } else {
+      incr unbounded
+    }
+  }
+  if { !$unbounded } {
+    incr warnings -1
+  }
+}
+puts "flat-timing $corner $mode inputs bounded by set_max_delay alone: [expr { [llength $max_delay_inputs] ? [join $max_delay_inputs] : "none" }]"
 regexp {There are (\d+) unconstrained endpoints} $setup_check -> unconstrained
 if { ![info exists unconstrained] } {
   set unconstrained 0
