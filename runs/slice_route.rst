@@ -108,3 +108,11 @@ power, warp pass            29.1 mW                --
 ==========================  =====================  =========
 
 The worst pin register is ``sat_max[3]`` (402.7 ps against a mean of 361.1 ps at SS). The first run of this check failed only on the two rows in signoff/pending that nothing failed under any more; they were removed and the run repeated. The mutant check passed with survivors listed in bench.rst.
+
+Rebuild for the top's fourth layout
+===================================
+
+The checker change of 0412c66 and the register added ahead of the top's reset synchronizer in 5380f63 changed rtl/, so ``make slice-final-views`` rebuilt the partition from synthesis on commit 1dbb68e.
+The checkers sit outside synthesis, and the layout came out the same: 28,489 cells after synthesis, 3,959.7 um2 of cells, 212,510 um of wire.
+The partition's via cells in its GDS were then renamed (scripts/gds/unique_vias.py, now part of ``make slice-final``), so that the top's GDS merge keeps them apart from the top's own.
+``signoff run signoff/ogm_slice.toml --record`` on that GDS gave SIGNOFF PASS again with the figures above (setup +41.5 ps, hold +17.8 ps, 0.448% / 0.401%, port skew 41.5 ps), and the scan shift and BIST simulations on its netlist passed (``make scan-shift bist-stuck``).
