@@ -191,6 +191,7 @@ while { [register_arrival] > $target + 10e-12 && [llength $chain_ends] > 0 } {
 puts [format "ogm partition latency: pins %.1f ps, insertion %.1f ps, registers %.1f ps, %.1f ps before %d delay buffers were removed" \
   [expr { [slice_pin_arrival] * 1e12 }] [expr { $insertion * 1e12 }] [expr { [register_arrival] * 1e12 }] \
   [expr { $before * 1e12 }] $removed]
+source $::env(OGM_FLOW_DIR)/port_leaves.tcl
 detailed_placement
 source $::env(OGM_FLOW_DIR)/controller_clocks.tcl
 global_connect
@@ -210,6 +211,7 @@ report_worst_slack -min
 top_free_scan_enable
 repair_design_helper
 repair_timing_helper
+source $::env(OGM_FLOW_DIR)/partition_drivers.tcl
 detailed_placement
 check_placement -verbose
 global_connect
