@@ -84,9 +84,3 @@ reason = "a capture window starts on scan_clk and enters each controller's funct
 scheme = "static"
 from = ["u_test.u_core_occ.u_capture_enable", "u_test.u_register_occ.u_capture_enable", "test_atspeed"]
 reason = "the capture enables are loaded while shifting and test_atspeed is set before a test, and both hold through every capture window, while the pulse shift register keeps each pulse gate closed outside one"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_lockup_*"]
-to = ["u_slice*.scan_in"]
-reason = "shift data into the partitions' chains, which their scan flops take only while scan_en is high, when one scan_clk clocks every register"
