@@ -92,3 +92,45 @@ Causes and fixes, all in the next run's inputs:
 * The checkers arm only after a reset held for eight cycles (0412c66).
 
 Port skew at SS is not addressed by these changes.
+
+Fourth layout
+=============
+
+Flow inputs of commit ff047ca on the rebuilt partition (runs/slice_route.rst), built by ``make top-final``.
+Detailed routing ended with no violation; the flow's final report gave 239.7 mW, and the bump feed points came out unchanged.
+``signoff run signoff/ogm.toml --record`` on it passed 18 checks and failed or left open the rest; the changes of the third layout's list all took effect:
+
+===============  ==========================================  ==========================================
+check            third layout                                fourth layout
+===============  ==========================================  ==========================================
+gatesim          11 of 22 fail from seed3                    pass (23 items)
+equiv            14 partition chain inputs differ            pass
+rtl              286 registers and 48 inputs differ          pass
+crossings        chain ends on a synchronizer's first stage  one stale entry; pass once it was removed
+                                                             (``--only crossings``)
+ir               2.21% VSS, 2.08% VDD                        1.357% VSS, 1.520% VDD (limit 1.8%)
+lvs              one short through merged via metal          pass
+drc              48,510 markers in five rules                9,334 (M4.W.3, M4.S.2), every one on an
+                                                             SRAM inside a partition
+setup, func SS   -469 ps (``rst_n``), -84 ps (warp)           -71.5 ps (warp coefficients, 102 endpoints)
+setup, shift SS  -2.39 ns (``rst_n``)                         pass
+output setup     pass                                        -16.2 ps into ``scan_out[13]``
+hold             -25.5 ps (partition output)                 -6.9 ps SS, -8.7 ps FF (func), -25.0 ps SS
+                                                             (shift), at input port registers
+port skew, SS    61.0 ps                                     67.7 ps (TT 58.0, FF 51.7)
+electrical       12 pins up to 368 ps                        79 partition pins up to 1.97 ns
+mutants          pass                                        25 of 30 caught, 83.3% against 85%
+===============  ==========================================  ==========================================
+
+Figures: 2,300.8 um2 of the top's own cells, 243,160 um of wire, setup -71.5 ps, hold -25.0 ps.
+
+The remaining DRC markers were matched against the partition's SRAM outlines: all 9,334 lie on the SRAMs inside the partitions, at the vias onto their pins.
+At the partition level sign-off takes each SRAM, which has no layout, as its LEF pins, and the partition's drc passes on the same GDS file; at the top it does not, so these vias stand alone.
+This is listed as a tool row in signoff/pending.
+
+The transition limit brought out the constant bits of the warp coefficients: synthesis ties each with one cell for all eight partitions, and that cell drove 740 um of wire.
+The placement buffers on the warp coefficients' nets stayed BUFx2 and BUFx3 at 0.1 ns a stage, so those paths still miss setup.
+The port registers came 40 to 67 ps after the mean at the slow corner (east and west edges and a few spine leaves; those near the spine's results were on the mean), which gives the port skew, the input port hold misses and the output setup miss together. The placement estimate that the tree is built on puts them on the mean.
+The new register on clk ahead of the register-side synchronizer gave a mutant that the RTL bench cannot see (its inversion only holds the register side's capture pulse off), and the score fell below the bar.
+
+The fifth layout (commit 3a94866) puts a tie cell beside each partition pin, takes the warp chains' buffers to BUFx6f, and hangs every clock leaf of a port register one buffer earlier.

@@ -91,8 +91,26 @@ proc clock_root { net } {
   return "too deep"
 }
 
+# a net that scan_en drives through buffers alone
+proc from_scan_enable { net } {
+  for { set depth 0 } { $depth < 64 && $net != "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] == "scan_en" } {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # chain elements reached from a net: scan inputs and scan_out ports, through
-# buffers, inverters and lockup latches
+# buffers, inverters, lockup latches and the AND gates that scan_en opens at
+# the partitions' chain inputs
 proc next_on_chain { net } {
   set found {}
   set queue [list [list $net 0 {}]]
@@ -128,6 +146,9 @@ proc next_on_chain { net } {
         set flip 1
       } elseif { [regexp {^(DLL|DHL)} $name] && $pin == "D" } {
         set output Q
+        set flip 0
+      } elseif { [regexp {^AND2} $name] && $pin == "A" && [from_scan_enable [[$inst findITerm B] getNet]] } {
+        set output Y
         set flip 0
       } else {
         continue
