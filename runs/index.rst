@@ -6,23 +6,27 @@ Each row is one flow run that decided something; its record is named in the last
 Slack is at the slow corner (setup) and the fast corner (hold), in ps, with scan flops, clock gates, 5% derates and 10% on the macros, and 30 ps of setup uncertainty.
 Placed slack has ideal clocks and estimated wires.
 
-=============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
-level          commit     stage reached   WNS      TNS       hold    overflow  DRC    cell area um2    record
-=============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
-ogm_slice      (a)        placed          -16.8    -196.9    --      --        --     3,594            slice_regions.rst
-ogm_slice      84d1cc3    placed          +138.8   0         --      --        --     3,594            slice_regions.rst
-ogm            (b)        placed          -1043.6  -1043.6   --      --        --     1,721 (top own)  top_place.rst
-ogm            78b60aa    placed          +28.4    0         --      --        --     --               top_place.rst
-ogm_slice      c066d96    routed, GDS     +29.4    0         +5.7    0         0      3,925            slice_route.rst
-ogm_slice      6dd712c    routed, GDS     +49.0    0         +20.4   0         0      3,965            slice_route.rst
-ogm_slice      (c)        routed, GDS     +27.8    0         +16.4   0         0      3,962            slice_route.rst
-ogm_slice      fc67e25    routed, GDS     +41.5    0         +17.8   0         0      3,960            slice_route.rst
-ogm            c066d96    global route    --       --        --      --        --     --               top_cts_trial.rst
-ogm            ce3e384    routed          -112     (d)       -22     0         0      2,288 (top own)  top_route.rst
-ogm            9443d53    routed, GDS     -102.7   -2,077    -17.2   0         0      --               top_route.rst
-=============  =========  ==============  =======  ========  ======  ========  =====  ===============  ==========================
+=============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
+level          commit     stage reached   WNS      TNS       hold    overflow  DRC     cell area um2    record
+=============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
+ogm_slice      (a)        placed          -16.8    -196.9    --      --        --      3,594            slice_regions.rst
+ogm_slice      84d1cc3    placed          +138.8   0         --      --        --      3,594            slice_regions.rst
+ogm            (b)        placed          -1043.6  -1043.6   --      --        --      1,721 (top own)  top_place.rst
+ogm            78b60aa    placed          +28.4    0         --      --        --      --               top_place.rst
+ogm_slice      c066d96    routed, GDS     +29.4    0         +5.7    0         0       3,925            slice_route.rst
+ogm_slice      6dd712c    routed, GDS     +49.0    0         +20.4   0         0       3,965            slice_route.rst
+ogm_slice      (c)        routed, GDS     +27.8    0         +16.4   0         0       3,962            slice_route.rst
+ogm_slice      fc67e25    routed, GDS     +41.5    0         +17.8   0         0       3,960            slice_route.rst
+ogm            c066d96    global route    --       --        --      --        --      --               top_cts_trial.rst
+ogm            ce3e384    routed          -112     (d)       -22     0         0       2,288 (top own)  top_route.rst
+ogm            9443d53    routed, GDS     -102.7   -2,077    -17.2   0         0       --               top_route.rst
+ogm            6e33269    routed, GDS     -2,392   (e)       -25.6   0         48,510  2,290 (top own)  top_route.rst
+ogm_slice      1dbb68e    routed, GDS     +41.5    0         +17.8   0         0       3,960            slice_route.rst
+ogm            ff047ca    routed, GDS     -71.5    -2,825    -25.0   0         9,334   2,301 (top own)  top_route.rst
+=============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
 The top's only failing endpoint was the ``reg_rst_n`` crossing, fixed in the RTL afterwards; the clk paths had +38.6 ps.
 The first synthesis and the choice of ``LANES`` are recorded in sizing.rst.
 Routed rows are sign-off's figures (extracted parasitics, every corner), with the cell area of standard cells only; (c) is the trial with 0.216 um M5 straps and no trim buffer, whose settings were not kept; (d) the first top's TNS is not in the sign-off report. The second top's figures are the flow's final report, since sign-off never read that layout.
+(e) the third top's TNS is not in the sign-off report; its setup figure is the shift mode's ``rst_n`` path. The top's DRC counts are of sign-off's sampled windows, and the fourth top's all lie on the partitions' SRAMs (runs/top_route.rst).
