@@ -134,3 +134,30 @@ The port registers came 40 to 67 ps after the mean at the slow corner (east and 
 The new register on clk ahead of the register-side synchronizer gave a mutant that the RTL bench cannot see (its inversion only holds the register side's capture pulse off), and the score fell below the bar.
 
 The fifth layout (commit 3a94866) puts a tie cell beside each partition pin, takes the warp chains' buffers to BUFx6f, and hangs every clock leaf of a port register one buffer earlier.
+
+Fifth layout
+============
+
+Flow inputs of commit 3a94866, built with the top's flow in a folder of its own and then put in place of the build folder, with the stamp recorded for that commit (no input changed in between).
+The flow logged ``ogm partition ties: 88 tie cells at partition pins``, ``ogm warp drivers: 289 buffers now BUFx6f`` and ``ogm port leaves: 211 port registers, 27 leaves with 211 of them lifted one buffer``. Detailed routing ended with no violation.
+``signoff run signoff/ogm.toml --record`` on it passed 24 checks; electrical failed only on its pending row, which is removed now.
+
+===============  ==========================================  ==========================================
+check            fourth layout                               fifth layout
+===============  ==========================================  ==========================================
+electrical       79 partition pins up to 1.97 ns             pass
+setup, func SS   -71.5 ps, warp coefficients, 102 endpoints  -33.8 ps, ``stereo_valid`` into
+                                                             ``stereo_credits``, 21 endpoints
+output setup     -16.2 ps into ``scan_out[13]``              -39.6 ps into ``scan_out[13]``
+hold, func       -8.7 ps at FF (16 endpoints)                -13.6 ps at FF (27 endpoints)
+hold, shift      -25.0 ps at SS                              -25.6 ps at FF (49 endpoints)
+port skew        67.7 / 58.0 / 51.7 ps                      82.0 / 61.5 / 50.3 ps (SS / TT / FF)
+ir               1.357% / 1.520%                             1.357% / 1.519%
+drc              9,334 markers on the partitions' SRAMs      the same 9,334
+mutants          83.3%                                       83.3%
+===============  ==========================================  ==========================================
+
+Figures: 239.6 mW, 2,326.9 um2 of the top's own cells, 236,990 um of wire.
+
+The ties and the stronger warp drivers did what they were for. The lift of the port registers' leaves did not: one rule for every leaf moved the worst port register from 67.7 ps late to 82.0 ps early (``stereo_ready``), and the input and output paths at the ports moved with it.
+The placement estimate puts the port registers on the mean, so a rule that runs before routing cannot see which leaves come late. The next attempt needs each leaf's arrival after global routing, or a trim after routing as an ECO.
