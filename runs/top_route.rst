@@ -151,7 +151,7 @@ setup, func SS   -71.5 ps, warp coefficients, 102 endpoints  -33.8 ps, ``stereo_
 output setup     -16.2 ps into ``scan_out[13]``              -39.6 ps into ``scan_out[13]``
 hold, func       -8.7 ps at FF (16 endpoints)                -13.6 ps at FF (27 endpoints)
 hold, shift      -25.0 ps at SS                              -25.6 ps at FF (49 endpoints)
-port skew        67.7 / 58.0 / 51.7 ps                      82.0 / 61.5 / 50.3 ps (SS / TT / FF)
+port skew        67.7 / 58.0 / 51.7 ps                       82.0 / 61.5 / 50.3 ps (SS / TT / FF)
 ir               1.357% / 1.520%                             1.357% / 1.519%
 drc              9,334 markers on the partitions' SRAMs      the same 9,334
 mutants          83.3%                                       83.3%
