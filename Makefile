@@ -10,10 +10,10 @@ UNCHANGED = bash scripts/unchanged.sh
 RTL = $(wildcard rtl/*.sv)
 SLICE_INPUTS = $(RTL) flow/ogm_slice flow/common $(wildcard flow/sdc/ogm_slice_*.sdc) flow/orfs.mk
 
-.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-sources pictures signoff signoff-slice signoff-top early early-slice early-top \
+.PHONY: all ci own bench bench-slice bench-top mutants slice-place slice-final slice-views slice-final-views top-final top-eco top-sources pictures signoff signoff-slice signoff-top early early-slice early-top \
         check-floorplan check-floorplan-bad clean
 
-all: top-final
+all: top-eco
 
 include tests/own_checks.mk
 
@@ -107,11 +107,40 @@ top-final: slice-final-views
 	  $(UNCHANGED) record $(STAMPS)/top-final $(TOP_INPUTS); \
 	fi
 
+# ECO on the routed top
+# flow/ogm_eco/port_clock_eco.tcl moves the clock leaves of the port
+# registers on the routed top, with arrivals from extraction (see its
+# header), and writes a globally routed database, on which the flow's own
+# detailed route runs in the flow variant eco. A second pass starts from that
+# route's extraction, and the flow's detailed route, fill, final report and
+# GDS then finish it.
+
+TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
+TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
+TOP_ECO_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(SLICE_FINAL_VIEWS) FLOW_VARIANT=eco
+
+top-eco: top-final
+	@if $(UNCHANGED) check $(STAMPS)/top-eco $(TOP_ECO_INPUTS) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
+	  echo "top-eco: inputs unchanged"; \
+	else \
+	  rm -rf build/ogm/results/asap7/ogm/eco build/ogm/logs/asap7/ogm/eco \
+	    build/ogm/reports/asap7/ogm/eco build/ogm/objects/asap7/ogm/eco && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_PASS=1 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_clock_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass1 && \
+	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass1.log && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb ECO_PASS=2 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_clock_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass2 && \
+	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	  $(UNCHANGED) record $(STAMPS)/top-eco $(TOP_ECO_INPUTS); \
+	fi
+
 # bump feed points for the top's supply analysis
 # The generated file is committed, because signoff reads it from signoff/.
 
-top-sources: top-final
-	TOP_ODB=$(TOP_RESULTS)/6_final.odb SOURCES_FILE=signoff/ogm.sources.toml \
+top-sources: top-eco
+	TOP_ODB=$(TOP_ECO_RESULTS)/6_final.odb SOURCES_FILE=signoff/ogm.sources.toml \
 	  openroad -no_init -exit scripts/bumps.tcl
 
 # sign-off of both levels and the project's own checks on the final netlists
@@ -122,7 +151,7 @@ SIGNOFF_STEPS = signoff-slice signoff-top scan-shift scan-shift-bad bist-stuck b
                 flat-timing flat-timing-bad ir-map ir-map-bad fourstate fourstate-bad \
                 vt-mix vt-mix-bad query-latency query-latency-bad
 
-signoff: top-final top-sources
+signoff: top-eco top-sources
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -140,10 +169,10 @@ signoff-top:
 
 LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
-pictures: top-final
+pictures: top-eco
 	klayout -zz -rd gds=$(SLICE_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
 	  -rd image=doc/pictures/ogm_slice_route.png -r flow/ogm_slice/picture.py
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
+	klayout -zz -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
 	  -rd image=doc/pictures/ogm_route.png -r flow/ogm_slice/picture.py
 
 # constraints before routing

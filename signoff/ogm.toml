@@ -38,8 +38,8 @@ reason = "scan chains are stitched in the layout, through the partitions' chain 
 
 [files]
 synth = "build/ogm/results/asap7/ogm/base/1_2_yosys.v"
-odb = "build/ogm/results/asap7/ogm/base/6_final.odb"
-gds = "build/ogm/results/asap7/ogm/base/6_final.gds"
+odb = "build/ogm/results/asap7/ogm/eco/6_final.odb"
+gds = "build/ogm/results/asap7/ogm/eco/6_final.gds"
 
 [[allow]]
 what = "latch"

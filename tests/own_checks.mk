@@ -66,7 +66,7 @@ query-latency-bad: query-latency
 # netlist and then the partition netlist.
 
 SLICE_FINAL_NETLIST = build/ogm_slice/results/asap7/ogm_slice/base/6_final.v
-TOP_FINAL_NETLIST = build/ogm/results/asap7/ogm/base/6_final.v
+TOP_FINAL_NETLIST = build/ogm/results/asap7/ogm/eco/6_final.v
 SCAN_NETLIST ?= $(SLICE_FINAL_NETLIST)
 TOP_SCAN_NETLIST ?= $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST)
 BIST_NETLIST ?= $(SLICE_FINAL_NETLIST)
@@ -173,7 +173,7 @@ bist-stuck-bad: $(OWN_MACRO_MODEL) $(OWN_STUCK_MACRO_MODEL) $(OWN_CELL_MODELS)
 # scripts/flat_timing/placed_views.tcl writes them, and then never pass.
 
 FINAL_SLICE = build/ogm_slice/results/asap7/ogm_slice/base
-FINAL_TOP = build/ogm/results/asap7/ogm/base
+FINAL_TOP = build/ogm/results/asap7/ogm/eco
 FLAT_SLICE_NETLIST ?= $(FINAL_SLICE)/6_final.v
 FLAT_TOP_NETLIST ?= $(FINAL_TOP)/6_final.v
 FLAT_SLICE_SPEF_slow ?= $(FINAL_SLICE)/6_final.spef

@@ -3,7 +3,7 @@ set -uo pipefail
 
 out=${1:-build/own/ir_map}
 slice_results=build/ogm_slice/results/asap7/ogm_slice/base
-top_results=build/ogm/results/asap7/ogm/base
+top_results=build/ogm/results/asap7/ogm/eco
 slice_odb=${SLICE_ODB:-$slice_results/6_final.odb}
 slice_spef=${SLICE_SPEF:-$slice_results/6_final.spef}
 top_odb=${TOP_ODB:-$top_results/6_final.odb}
