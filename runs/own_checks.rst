@@ -37,11 +37,15 @@ scan-shift-top   PASS on the fourth and fifth top layouts with the routed     th
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
-flat-timing      no verdict: on the fourth top layout both slow-corner        a missing partition SPEF, clk at 500 ps, test_atspeed
-                 sessions (277,313 cells, every loaded net annotated, no      without its set_max_delay (added with the change that
-                 unconstrained endpoint, a clean check_setup) reached the     excuses an input bounded by set_max_delay alone; not yet
-                 slack section and timed out after 60 minutes; the fast       run)
-                 corner was stopped unrun
+flat-timing      FAIL on the ECO layout (8d4d4ab, runs/top_route.rst): slow   on the fifth layout: a missing partition SPEF (cannot
+                 func setup -84.20 ps (113 endpoints, the warp coefficients   read), clk at 500 ps (setup -580.74 ps), test_atspeed
+                 and origins into the partitions' inputs), hold -51.38 ps;    without its set_max_delay (check_setup has 1 warnings)
+                 slow shift hold -67.14 ps; fast func hold -12.90 ps; fast
+                 shift hold -21.78 ps; through the partition boundary nets
+                 hold -2.3 to -4.1 ps. On the fifth layout (3a94866): slow
+                 func setup -80.74 ps, hold -39.45 ps; slow shift hold
+                 -56.58 ps; fast func hold -34.92 ps; fast shift hold -44.69
+                 ps
 ir-map           FAIL on the fifth top layout (3a94866): at 1.25 times the     as for flat-timing
                  warp-pass power (57.1 mW a partition with 3.5 mW on each
                  accessed macro), 16 instance rails over 3.0%, worst
@@ -50,6 +54,9 @@ ir-map           FAIL on the fifth top layout (3a94866): at 1.25 times the     a
                  at the warp lanes' east edge, the top's own cells 1.740%
 ===============  ===========================================================  ===========================================================
 
-The sessions stop after check_setup, in the slack section. By reading the script, its report of paths through every partition pin is the likely cost, since the placed top finished it in minutes; this was not timed.
+The hold misses of the flat runs lie at the input port registers (``odom_valid`` into ``odom_credits[1]`` and ``odom_ready``, ``scan_in[11]``, ``rst_n``, ``result_ready``), the same paths that sign-off passes or misses by up to 17 ps. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers; that this difference in the reference explains the gap is likely but was not measured.
+
+The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
+On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does; the cause is not yet found.
 
 The scan controllers' capture_start registers are on the chains, so every pattern must load them with 0 to get a capture pulse; a pattern that loads a 1 was not simulated.

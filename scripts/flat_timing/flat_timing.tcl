@@ -259,21 +259,57 @@ foreach {check side} {setup max hold min} {
     lappend failures "no $check paths"
     continue
   }
-  set boundary [captured { report_checks -path_delay $side -through [get_pins u_slice*/*] -format end -digits 2 }]
+  # Paths across a partition boundary are judged by the worst slack through
+  # the leaf pin that drives each boundary net (its loads, where a top port
+  # drives it). That slack also counts the driver's paths to loads on its
+  # own side, so the figure can only be lower than the boundary's own. A
+  # report_checks -through every boundary pin had not ended after an hour
+  # at the slow corner. Nets that carry a clock to a partition are left to
+  # the clock checks: with them in, the slow func session on the ECO layout
+  # stayed in this section for 28 minutes until it was stopped (which
+  # command held it was not found), and without them it ended in minutes.
   set boundary_worst ""
-  foreach {line slack} [regexp -all -inline -line -- {-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)(?:\s+\([A-Z]+\))?\s*$} $boundary] {
-    if { $boundary_worst eq "" || $slack < $boundary_worst } {
-      set boundary_worst $slack
+  set boundary_pin ""
+  foreach net [get_nets -of_objects [get_pins u_slice*/*]] {
+    set pins {}
+    set clock 0
+    foreach driver [sta::net_driver_pins $net] {
+      if { [sta::is_clock $driver] } {
+        set clock 1
+      } elseif { ![get_property $driver is_port] } {
+        lappend pins $driver
+      }
+    }
+    if { $clock } {
+      continue
+    }
+    if { [llength $pins] == 0 } {
+      set pins [sta::net_load_pins $net]
+    }
+    foreach driver $pins {
+      set slack [get_property $driver slack_$side]
+      if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
+        continue
+      }
+      if { $boundary_worst eq "" || $slack < $boundary_worst } {
+        set boundary_worst $slack
+        set boundary_pin $driver
+      }
     }
   }
-  set channel [open $out/${check}_boundary.rpt w]
-  puts $channel $boundary
-  close $channel
+  if { $boundary_pin ne "" } {
+    set boundary [captured { report_checks -path_delay $side -through $boundary_pin -format full_clock_expanded -digits 2 }]
+    set channel [open $out/${check}_boundary.rpt w]
+    puts $channel $boundary
+    close $channel
+  }
   if { $boundary_worst eq "" } {
     lappend failures "no $check path across a partition boundary"
     set boundary_worst none
+  } else {
+    set boundary_worst [format %.2f $boundary_worst]
   }
-  puts [format "flat-timing %s %s %s worst %.2f ps, %d failing endpoints, across a partition boundary %s ps" \
+  puts [format "flat-timing %s %s %s worst %.2f ps, %d failing endpoints, through the partition boundary nets %s ps" \
     $corner $mode $check $worst $violations $boundary_worst]
   set paths [captured "report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 2"]
