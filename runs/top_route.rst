@@ -161,3 +161,67 @@ Figures: 239.6 mW, 2,326.9 um2 of the top's own cells, 236,990 um of wire.
 
 The ties and the stronger warp drivers did what they were for. The lift of the port registers' leaves did not: one rule for every leaf moved the worst port register from 67.7 ps late to 82.0 ps early (``stereo_ready``), and the input and output paths at the ports moved with it.
 The placement estimate puts the port registers on the mean, so a rule that runs before routing cannot see which leaves come late. The next attempt needs each leaf's arrival after global routing, or a trim after routing as an ECO.
+
+Port clock ECO on the fifth layout
+==================================
+
+The fifth layout's port registers ran from 82 ps before the mean (the streaming credit registers near the die's centre) to 65 ps after it (the odometry and stereo registers at the east and west edges, the core controller's raw-clock registers).
+The lift of every port leaf had moved the centre's leaves early and left the edges late, since the repair buffers that carry the tree to the edges stayed where they were.
+``make top-eco`` now runs ``flow/ogm_eco/port_clock_eco.tcl`` on the routed fifth layout in the flow variant ``eco``, in two passes, each followed by the flow's own detailed route.
+Each pass extracts the routed database (the platform's RCX rules, each corner reading the same SPEF) and takes every port register's clock arrival against the mean of clk's registers at each corner, by the same measure that the SDC's port budgets use.
+It then puts delay buffers (BUFx8, about 24 ps a stage at SS) in front of each leaf that comes more than 15 ps early, hangs a late leaf (or the highest buffer above it whose leaves are all late port leaves) on the input of an ancestor whose arrival is earlier by about its offset, and takes stages out of the tree's delay chain in front of the raw-clock registers.
+The second pass only adds or takes out delay buffers where it can, then repairs setup and hold on the global routes' estimate as the flow's global route stage does (scan_en free, the partitions' own delays 10% early).
+
+Before it, a trial that iterated on the estimate from global routing after each change, with each leaf's difference between extraction and estimate added back, routed in detail once: every port register came within 41 ps of the mean at SS and the clocks check passed, but the leaves hung on long nets higher up the tree came 14 to 19 ps later than the estimate had said, and a first try of an incremental detailed route of the changed nets alone stopped on an untouched net (``checkConnectivity break, net scan_in[15]``).
+That is why every signal wire is taken off and the flow's detailed route runs whole in each pass.
+
+The two passes (log ``build/ogm/logs/asap7/ogm/eco/5_0_eco_pass1.log`` and ``..._pass2.log``):
+
+=====  ========================================================================  ============================
+pass   changes                                                                   worst port register offset
+                                                                                 before, SS / FF (ps)
+=====  ========================================================================  ============================
+1      17 leaves behind 1 to 3 delay buffers, 8 leaves or branch buffers hung    -82.0 / -50.3
+       higher, 3 stages out of the raw-clock delay chain
+2      5 leaves behind one more delay buffer, 8 leaves with one of the first     -53.5 / -38.2
+       pass's delay buffers taken out, 4 leaves hung higher; repair: 126 cells
+       resized, 121 buffers removed, 4 inserted, 40 hold buffers
+=====  ========================================================================  ============================
+
+Both passes count the registers whose scan input a scan_in port feeds among the port registers, for their hold; in the first pass one of them put a delay buffer in front of ``clkbuf_leaf_60_core_clk_regs``, which launches the worst setup path below.
+The whole stage took 68 minutes on eight threads, most of it in the two detailed routes.
+
+Sign-off of the ECO layout
+--------------------------
+
+``signoff run signoff/ogm.toml --record`` on the ECO layout (commit 8d4d4ab): SIGNOFF OPEN, 26 checks passed, and only slack, mutants and drc open, each on its pending row.
+
+===============  ==========================================  ==========================================
+check            fifth layout                                ECO layout
+===============  ==========================================  ==========================================
+clocks           port skew 82.0 / 61.5 / 50.3 ps             pass: 39.4 / 27.9 / 20.8 ps (SS / TT / FF),
+                                                             173 port registers; shift 42.3 ps
+setup, func SS   -33.8 ps, ``stereo_valid`` into             -25.8 ps into ``u_xform/dx`` from registers
+                 ``stereo_credits``, 21 endpoints            behind the delayed ``clkbuf_leaf_60``,
+                                                             30 endpoints, 0.428 ns in all
+output setup     -39.6 ps into ``scan_out[13]``              -19.6 ps into ``scan_out[13]`` from
+                                                             ``u_slice6``'s ``scan_out[1]``
+hold, func       -13.6 ps at FF (27 endpoints)               pass at every corner
+hold, shift      -25.6 ps at FF (49 endpoints)               -17.1 ps at SS, -4.1 ps at TT, from
+                                                             ``odom_valid`` into ``odom_credits[1]``
+ir               1.357% / 1.519%                             1.357% (VSS) / 1.519% (VDD)
+drc              9,334 markers on the partitions' SRAMs      the same 9,334 (9,226 M4.W.3, 108 M4.S.2),
+                                                             every one inside an SRAM's outline
+mutants          83.3%                                       83.3%
+===============  ==========================================  ==========================================
+
+Figures: 239.7 mW, 2,336.8 um2 of the top's own cells, 238,108 um of wire.
+The markers were placed in the partitions' frames (the instances' placements in the DEF) and compared with the outlines of the eight SRAMs in the partition's database; all 9,334 fall within 0.1 um of an outline.
+The flow's final report on the same layout gave -25.8 ps setup and -4.9 ps hold.
+
+What the ECO left:
+
+- The setup miss into ``u_xform/dx`` comes from the first pass's delay buffer in front of ``clkbuf_leaf_60_core_clk_regs``, put there for a register on that leaf that ``scan_in`` feeds, which is not a port register to sign-off. Counting the registers at D alone would leave that leaf alone; the second pass's hold repair already covers the scan inputs' hold.
+- ``scan_out[13]`` is driven from a partition's output pin, so no top clock leaf moves it; the second pass's setup repair did not mend it on the global routes' estimate.
+- Shift mode's hold at the odometry credit registers: the repair ran with the functional constraints and scan_en free, and shift mode's input budgets count from the mean of scan_clk's registers, which differs.
+

@@ -12,33 +12,33 @@ It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice
 The design is **not signed off**.
 Both levels are routed and streamed to GDS by `make`, and `signoff run` has run whole at both.
 The partition is signed off: SIGNOFF PASS on the layout rebuilt from commit 1dbb68e (runs/slice_route.rst).
-The top's fifth layout (commit 3a94866) passed 24 of sign-off's checks and still misses setup and hold at its ports, port register skew and the mutant bar; DRC is left open by a fault of the command (below). These stand in signoff/pending with their figures (runs/top_route.rst).
+The top is the fifth layout (commit 3a94866) after a scripted ECO on its routed database that moves the port registers' clock leaves (`make top-eco`, commit 8d4d4ab). Its sign-off gives SIGNOFF OPEN: 26 checks pass, and setup and hold at a few paths, the mutant bar and DRC (a fault of the command, below) stand in signoff/pending with their figures (runs/top_route.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner (SS) | 1.0 GHz | partition +41.5 ps setup; top -33.8 ps (`stereo_valid` into its port register), -39.6 ps into `scan_out[13]` | runs/slice_route.rst, runs/top_route.rst (fifth layout) |
-| hold, every corner | met | partition +17.8 ps; top -13.6 ps in func, -25.6 ps in shift, at input port registers | same |
+| core clock, slow corner (SS) | 1.0 GHz | partition +41.5 ps setup; top -25.8 ps (into `u_xform/dx`, 30 endpoints), -19.6 ps into `scan_out[13]`; flat timing of both levels -84.2 ps at the partitions' warp inputs | runs/slice_route.rst, runs/top_route.rst (ECO layout), runs/own_checks.rst |
+| hold, every corner | met | partition +17.8 ps; top met in func mode, -17.1 ps (SS) and -4.1 ps (TT) in shift at `odom_credits[1]`; flat timing down to -67.1 ps at input port registers | same |
 | warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload`, sign-off bench |
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
 | partition cells | about 27,000 | 28,489 after synthesis (`LANES` = 8) | runs/signoff.csv |
-| top cells of its own | about 14,000 | 12,994 after synthesis, 2,326.9 um2 routed | runs/signoff.csv |
-| power, warp pass | | partition 29.1 mW; whole design 239.6 mW (macros are an estimate on a typical-only SRAM view) | signoff power |
+| top cells of its own | about 14,000 | 12,994 after synthesis, 2,336.8 um2 routed | runs/signoff.csv |
+| power, warp pass | | partition 29.1 mW; whole design 239.7 mW (macros are an estimate on a typical-only SRAM view) | signoff power |
 | static IR drop | partition 0.6%, top 1.8% | partition 0.448%; top 1.357% (VSS), 1.519% (VDD) from the bumps; the project's summed map at 1.25 times the power gives 4.30% against 3.0% (miss) | runs/slice_route.rst, runs/top_route.rst |
-| port register skew | 50 ps | partition 41.5 ps; top 82.0 ps at SS, 61.5 ps at TT, 50.3 ps at FF (miss) | same |
+| port register skew | 50 ps | partition 41.5 ps; top 39.4 ps at SS, 27.9 ps at TT, 20.8 ps at FF | same |
 | SLVT share | at most 35% of cells | 28.85% of 28,270 cells in the placed partition | runs/own_checks.rst |
 | query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
-| DRC, LVS and routing | clean | partition pass; top LVS and routing pass, DRC leaves 9,334 markers, all on the SRAMs inside the partitions (a fault of the command, below) | signoff |
+| DRC, LVS and routing | clean | partition pass; top LVS and routing pass, DRC leaves 9,334 markers, all inside the SRAMs of the partitions (a fault of the command, below) | signoff |
 
 Figures of paths that touch the SRAMs are estimates, because the SRAM ships a typical view only.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session), signed off; the top's floorplan, power grid from the bumps, sixteen scan chains with lockup latches (19,388 scan flops, 36 latches), clock tree balanced against the partitions' insertion delay, routing and GDS; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency.
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session), signed off; the top's floorplan, power grid from the bumps, sixteen scan chains with lockup latches (19,388 scan flops, 36 latches), clock tree balanced against the partitions' insertion delay, routing and GDS, and a scripted ECO on the routed top that brings its port registers within 39.4 ps of the mean; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency.
 
-Open: the top's misses in signoff/pending, mainly the port registers' clock arrival, which sets the port skew and the setup and hold misses at the ports; the mutant bar at the top, which a register added after the freeze brought to 83.3% (its survivor shows only in a capture, runs/top_route.rst); the summed IR map at 1.25 times the power; flat timing of the routed top, whose sessions timed out without a verdict.
-The scan shift simulation passes through the top's 16 chains and the partitions' on the fourth layout, and on the partition alone, as does the BIST simulation with a stuck bit in each buffer (runs/own_checks.rst).
+Open: the top's misses in signoff/pending: setup into `u_xform/dx` (a delay buffer that the ECO put in front of a leaf for a register fed by `scan_in`), `scan_out[13]` from a partition's output, shift-mode hold at the odometry credit registers; the mutant bar at the top, which a register added after the freeze brought to 83.3% (its survivor shows only in a capture, runs/top_route.rst); flat timing of both levels, which fails at the partitions' warp inputs by 84 ps where sign-off, timing the partitions by their views, sees at least 58 ps more, and at input port registers; the summed IR map at 1.25 times the power (4.30% against 3.0%; the map puts 57.1 mW on each partition, about twice the share of the workload's 239.7 mW that sign-off's drop analysis uses); `make signoff` from a clean checkout has not been run end to end.
+The scan shift simulation passes through the top's 16 chains and the partitions' on the fourth and fifth layouts, and on the partition alone, as does the BIST simulation with a stuck bit in each buffer (runs/own_checks.rst).
 
 The RTL is frozen at commit ce3e384 (doc/plan.rst, RTL freeze); the two later changes, each for a failing check, are listed there.
 Mutant survivors are listed in runs/bench.rst.
@@ -62,6 +62,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks (four-state reset, Vt mix, query latency), each own check also on its bad input.
 
-`make signoff` rebuilds both levels to GDS (`make top-final`), writes the bump feed points, and runs `signoff run` at both levels and the project's own checks on the final netlists. It takes about three hours on eight threads and runs outside CI.
-Other targets: `make slice-final`, `make slice-final-views`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
+`make signoff` rebuilds both levels to GDS (`make top-final`), runs the top's port clock ECO (`make top-eco`, about 70 minutes), writes the bump feed points, and runs `signoff run` at both levels and the project's own checks on the final netlists. It takes about four hours on eight threads and runs outside CI; it has not yet been run end to end from a clean checkout.
+Other targets: `make slice-final`, `make slice-final-views`, `make top-final`, `make top-eco`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
