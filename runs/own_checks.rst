@@ -46,17 +46,22 @@ flat-timing      FAIL on the ECO layout (8d4d4ab, runs/top_route.rst): slow   on
                  func setup -80.74 ps, hold -39.45 ps; slow shift hold
                  -56.58 ps; fast func hold -34.92 ps; fast shift hold -44.69
                  ps
-ir-map           FAIL on the fifth top layout (3a94866): at 1.25 times the     as for flat-timing
-                 warp-pass power (57.1 mW a partition with 3.5 mW on each
-                 accessed macro), 16 instance rails over 3.0%, worst
-                 u_slice0 VDD 2.357% at the top plus 1.944% of its own
-                 (4.301%); the partition's own drop reaches 2.573% on VSS
-                 at the warp lanes' east edge, the top's own cells 1.740%
+ir-map           FAIL on the ECO layout (8d4d4ab), as on the fifth (3a94866)  as for flat-timing
+                 to the third decimal: at 1.25 times the warp-pass power
+                 (57.1 mW a partition with 3.5 mW on each accessed macro),
+                 all 16 instance rails over 3.0%, worst u_slice0 VSS 2.463%
+                 at the top plus 2.573% of its own (5.036%), u_slice0 VDD
+                 2.357% plus 1.944%; the partition's own drop lies at its
+                 east edge in every macro case; the top's own cells reach
+                 1.740%. See the probe below: the partition figure is in
+                 doubt
 ===============  ===========================================================  ===========================================================
 
 The hold misses of the flat runs lie at the input port registers (``odom_valid`` into ``odom_credits[1]`` and ``odom_ready``, ``scan_in[11]``, ``rst_n``, ``result_ready``), the same paths that sign-off passes or misses by up to 17 ps. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers; that this difference in the reference explains the gap is likely but was not measured.
 
 The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
 On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does; the cause is not yet found.
+
+A probe of the IR map's partition part, on the same partition database (scratch runs, not committed): the map's worst own drop, 18.0 mV on VSS, lies on a row segment at the east edge near (171.6, 19.4) um, and 238 cells there are above 10 mV; sign-off's own drop analysis of the partition puts 0.66 mV on the same cells at its workload power (build/signoff/ogm_slice/ir). The layer and via resistances in the map's session are the same as sign-off's, and feeding the map from points where the top's M7 straps cross the M6 pins, instead of PSM's default feed with no source file, gave 19.4 mV, so neither explains the gap. The map spreads its power by a static activity (0.1 a cycle at the inputs), sign-off by the workload, and that is the likeliest cause; it was not tested. Until it is, the map's partition figure is not a verdict on the partition's grid.
 
 The scan controllers' capture_start registers are on the chains, so every pattern must load them with 0 to get a capture pulse; a pattern that loads a 1 was not simulated.
