@@ -46,15 +46,18 @@ flat-timing      FAIL on the ECO layout (8d4d4ab, runs/top_route.rst): slow   on
                  func setup -80.74 ps, hold -39.45 ps; slow shift hold
                  -56.58 ps; fast func hold -34.92 ps; fast shift hold -44.69
                  ps
-ir-map           FAIL on the ECO layout (8d4d4ab), as on the fifth (3a94866)  as for flat-timing
-                 to the third decimal: at 1.25 times the warp-pass power
-                 (57.1 mW a partition with 3.5 mW on each accessed macro),
-                 all 16 instance rails over 3.0%, worst u_slice0 VSS 2.463%
-                 at the top plus 2.573% of its own (5.036%), u_slice0 VDD
-                 2.357% plus 1.944%; the partition's own drop lies at its
-                 east edge in every macro case; the top's own cells reach
-                 1.740%. See the probe below: the partition figure is in
-                 doubt
+ir-map           PASS on the ECO layout (8d4d4ab) with the logic's power      a missing top database (cannot read), a limit of 0.01% (16
+                 measured by sign-off over the workload's warp pass (9.75 mW  rails above it), a missing list of the partition's measured
+                 a partition, 6.81 mW in the top, each instance as listed),   power (cannot read)
+                 at 1.25 times, with 3.5 mW on each accessed macro and 0.1
+                 mW on the others: every instance rail within 3.0%, worst
+                 u_slice7 VDD 1.666% at the top plus 0.502% of its own
+                 (2.168%); the partition's own drop 0.502% (VDD) and 0.561%
+                 (VSS) at the cells where sign-off's own analysis has its
+                 worst; the top's own cells 1.068%. Before, with the plan's
+                 estimate of the logic's power (27.9 mW a partition, 14.5 mW
+                 in the top) spread by a static activity: FAIL, worst
+                 u_slice0 VSS 2.463% plus 2.573% (5.036%)
 ===============  ===========================================================  ===========================================================
 
 The hold misses of the flat runs lie at the input port registers (``odom_valid`` into ``odom_credits[1]`` and ``odom_ready``, ``scan_in[11]``, ``rst_n``, ``result_ready``), the same paths that sign-off passes or misses by up to 17 ps. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers; that this difference in the reference explains the gap is likely but was not measured.
@@ -62,6 +65,6 @@ The hold misses of the flat runs lie at the input port registers (``odom_valid``
 The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
 On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does; the cause is not yet found.
 
-A probe of the IR map's partition part, on the same partition database (scratch runs, not committed): the map's worst own drop, 18.0 mV on VSS, lies on a row segment at the east edge near (171.6, 19.4) um, and 238 cells there are above 10 mV; sign-off's own drop analysis of the partition puts 0.66 mV on the same cells at its workload power (build/signoff/ogm_slice/ir). The layer and via resistances in the map's session are the same as sign-off's, and feeding the map from points where the top's M7 straps cross the M6 pins, instead of PSM's default feed with no source file, gave 19.4 mV, so neither explains the gap. The map spreads its power by a static activity (0.1 a cycle at the inputs), sign-off by the workload, and that is the likeliest cause; it was not tested. Until it is, the map's partition figure is not a verdict on the partition's grid.
+A probe of the IR map's partition part on the same partition database (scratch runs, not committed) found why the earlier map failed: its worst own drop, 18.0 mV on VSS, lay on a row segment at the east edge near (171.6, 19.4) um, where sign-off's own drop analysis of the partition has 0.66 mV. The layer and via resistances in the map's session were the same as sign-off's, and feeding the partition from points where the top's M7 straps cross its M6 pins gave 19.4 mV, so neither explained it. The power did: the static activity put 84.6 mW on the partition's logic, which the map then scaled to the plan's 27.9 mW, and spread it unlike the workload. With each instance's power from sign-off's workload run (build/signoff/ogm_slice/power/instances.tsv), the worst own drop moved to the cells where sign-off has its worst, at 0.502% and 0.561%. The map now takes those measured powers by default (``IR_POWER=measured``); ``IR_POWER=static`` repeats the earlier map.
 
 The scan controllers' capture_start registers are on the chains, so every pattern must load them with 0 to get a capture pulse; a pattern that loads a 1 was not simulated.

@@ -229,8 +229,8 @@ flat-timing-bad:
 ir-map:
 	$(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map
 
-# a missing top database must fail on reading it, and a limit of 0.01% on
-# the instances
+# a missing top database must fail on reading it, a limit of 0.01% on the
+# instances, and a missing list of the partition's measured power
 ir-map-bad:
 	rm -rf $(OWN_BUILD)/ir_map-bad
 	mkdir -p $(OWN_BUILD)/ir_map-bad
@@ -239,3 +239,6 @@ ir-map-bad:
 	grep '^ir-map: FAIL, cannot read .*/missing.odb$$' $(OWN_BUILD)/ir_map-bad/missing.log
 	! IR_LIMIT_PCT=0.01 $(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map-bad/limit > $(OWN_BUILD)/ir_map-bad/limit.log 2>&1
 	grep '^ir-map: FAIL ogm, [0-9]* instance rails above the limit' $(OWN_BUILD)/ir_map-bad/limit.log
+	! SLICE_INSTANCE_POWER=$(OWN_BUILD)/ir_map-bad/missing.tsv $(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map-bad/power \
+	  > $(OWN_BUILD)/ir_map-bad/power.log 2>&1
+	grep '^ir-map: FAIL power of .*, cannot read .*/missing.tsv$$' $(OWN_BUILD)/ir_map-bad/power.log

@@ -31,16 +31,69 @@ if { $estimate } {
   read_spef $spef
 }
 
-# static activity
-# No activity file from the warp pass exists for the netlists, so the inputs
-# toggle at 0.1 a cycle with a duty of 0.5 and OpenSTA carries that through
-# the logic. This sets how the power spreads over the cells; the maps scale
-# its total to the warp-pass figure.
-set_power_activity -input -activity 0.1 -duty 0.5
-
 set scene [sta::cmd_scene]
 set total 0.0
 set channel [open $power_file w]
+if { [info exists env(POWER_INSTANCES)] } {
+  # measured power
+  # Sign-off's power check simulates the bench's workload on the final
+  # netlist over the warp pass (the power window of the level's limits) and
+  # lists each instance's power. Names are compared without escapes.
+  set instances_file $env(POWER_INSTANCES)
+  if { ![file readable $instances_file] } {
+    fail "cannot read $instances_file"
+  }
+  set listed [dict create]
+  set listed_w 0.0
+  set input [open $instances_file]
+  gets $input header
+  if { [lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w" } {
+    close $input
+    fail "unexpected header in $instances_file: $header"
+  }
+  while { [gets $input line] >= 0 } {
+    set fields [split $line \t]
+    set watts [lindex $fields end]
+    if { [llength $fields] != 6 || ![string is double -strict $watts] } {
+      close $input
+      fail "unparsed line in $instances_file: $line"
+    }
+    dict set listed [string map {\\ ""} [lindex $fields 0]] $watts
+    set listed_w [expr { $listed_w + $watts }]
+  }
+  close $input
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key [string map {\\ ""} [$inst getName]]
+    if { ![dict exists $listed $key] } {
+      continue
+    }
+    set watts [dict get $listed $key]
+    dict unset listed $key
+    if { $watts > 0 } {
+      puts $channel "[$inst getName]\t$watts"
+      set total [expr { $total + $watts }]
+    }
+  }
+  close $channel
+  set unmatched_w 0.0
+  dict for {name watts} $listed {
+    set unmatched_w [expr { $unmatched_w + $watts }]
+  }
+  if { $listed_w <= 0 || $unmatched_w > 0.001 * $listed_w } {
+    fail [format "%.3f of %.3f mW in %s name no instance of the database" \
+      [expr { $unmatched_w * 1e3 }] [expr { $listed_w * 1e3 }] $instances_file]
+  }
+  puts [format "ir-map power of %s from the workload's warp pass: %.3f mW in %s, %.4f mW of %s unmatched" \
+    [[ord::get_db_block] getName] [expr { $total * 1e3 }] $power_file [expr { $unmatched_w * 1e3 }] $instances_file]
+  exit 0
+}
+
+# static activity
+# Without the workload's power, the inputs toggle at 0.1 a cycle with a duty
+# of 0.5 and OpenSTA carries that through the logic. This sets how the power
+# spreads over the cells; the maps scale its total to the warp-pass figure.
+set_power_activity -input -activity 0.1 -duty 0.5
+
 foreach inst [[ord::get_db_block] getInsts] {
   set instance [sta::find_instance [$inst getName]]
   if { $instance eq "NULL" } {

@@ -12,12 +12,28 @@ estimate=${IR_ESTIMATE:-0}
 minutes=${IR_MINUTES:-60}
 
 # warp-pass power
-# The plan's first estimate is 380 mW for the die in a warp pass. Less the
-# 64 macros' 142.4 mW (17.8 mW a partition), 237.6 mW remain for the
-# requirement's 230,000 logic cells, 27,000 in each partition and 14,000 in
-# the top, so a partition's logic takes 27.9 mW and the top's 14.5 mW.
-slice_logic_mw=${SLICE_LOGIC_MW:-27.9}
-top_logic_mw=${TOP_LOGIC_MW:-14.5}
+# Each level's logic takes the power that sign-off's power check measured on
+# its final netlist over the workload's warp pass, instance by instance
+# (build/signoff/NAME/power/instances.tsv), drawn at 1.25 times; the macros
+# take the requirement's 3.5 mW when accessed and 0.1 mW when idle. With
+# IR_POWER=static the logic's power is spread by a static activity instead,
+# and its total scaled to SLICE_LOGIC_MW and TOP_LOGIC_MW: the plan's first
+# estimate, 380 mW for the die less the 64 macros' 142.4 mW, split by the
+# requirement's cell counts, gave 27.9 mW a partition and 14.5 mW the top.
+power_source=${IR_POWER:-measured}
+case $power_source in
+    measured)
+        slice_instances=${SLICE_INSTANCE_POWER:-build/signoff/ogm_slice/power/instances.tsv}
+        top_instances=${TOP_INSTANCE_POWER:-build/signoff/ogm/power/instances.tsv}
+        slice_logic_mw=measured
+        top_logic_mw=measured
+        ;;
+    static)
+        slice_logic_mw=${SLICE_LOGIC_MW:-27.9}
+        top_logic_mw=${TOP_LOGIC_MW:-14.5}
+        ;;
+    *) echo "ir-map: FAIL, IR_POWER must be measured or static, not '$power_source'"; exit 1 ;;
+esac
 
 # The limits hold each level's share at the workload's power, and the maps
 # are drawn at 1.25 times that power, so the sum is held to 1.25 times the
@@ -75,11 +91,16 @@ step() {
 }
 
 # static power of each level
+slice_measured=() top_measured=()
+if [ "$power_source" = measured ]; then
+    slice_measured=(POWER_INSTANCES="$slice_instances")
+    top_measured=(POWER_INSTANCES="$top_instances")
+fi
 step slice_power '^ir-map power of ogm_slice' env POWER_ODB="$slice_odb" POWER_SPEF="$slice_spef" \
-    POWER_SDC=flow/sdc/ogm_slice_func.sdc POWER_FILE="$out/ogm_slice.power" \
+    POWER_SDC=flow/sdc/ogm_slice_func.sdc POWER_FILE="$out/ogm_slice.power" "${slice_measured[@]}" \
     openroad -no_init -exit scripts/ir_map/power.tcl
 step top_power '^ir-map power of ogm' env POWER_ODB="$top_odb" POWER_SPEF="$top_spef" \
-    POWER_SDC=flow/sdc/ogm_func.sdc POWER_FILE="$out/ogm.power" \
+    POWER_SDC=flow/sdc/ogm_func.sdc POWER_FILE="$out/ogm.power" "${top_measured[@]}" \
     openroad -no_init -exit scripts/ir_map/power.tcl
 
 # bump feed points of this top
@@ -101,5 +122,9 @@ if [ "$estimate" = 1 ]; then
     echo "ir-map: ESTIMATE, parasitics estimated from the placement, no verdict"
     exit 2
 fi
-echo "ir-map: PASS, every partition instance within ${limit_pct}% on both rails at 1.25 times the warp pass," \
-    "logic ${slice_logic_mw} mW a partition and ${top_logic_mw} mW in the top"
+if [ "$power_source" = measured ]; then
+    logic="the logic's power measured over the workload's warp pass"
+else
+    logic="the logic at ${slice_logic_mw} mW a partition and ${top_logic_mw} mW in the top by a static activity"
+fi
+echo "ir-map: PASS, every partition instance within ${limit_pct}% on both rails at 1.25 times the warp pass, $logic"

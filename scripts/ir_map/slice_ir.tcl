@@ -19,7 +19,9 @@ foreach file [list $odb {*}$env(IR_LIBRARIES)] {
     fail "cannot read $file"
   }
 }
-foreach {name value} [list SLICE_LOGIC_MW $logic_mw IR_LIMIT_PCT $limit_pct] {
+# "measured" takes the power file's own total, the workload's warp pass
+set measured [expr { $logic_mw eq "measured" }]
+foreach {name value} [list SLICE_LOGIC_MW [expr { $measured ? 1.0 : $logic_mw }] IR_LIMIT_PCT $limit_pct] {
   if { ![string is double -strict $value] || $value <= 0 } {
     fail "$name is not a positive number: $value"
   }
@@ -58,6 +60,9 @@ foreach inst [$block getInsts] {
 }
 if { [llength $macros] != 8 || $static_w <= 0 } {
   fail "[llength $macros] macros and [format %.3g $static_w] W of logic power in $power_file"
+}
+if { $measured } {
+  set logic_mw [expr { $static_w * 1e3 }]
 }
 set factor [expr { $logic_mw * 1e-3 / $static_w * $scale }]
 foreach entry $cells {
