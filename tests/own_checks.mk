@@ -225,7 +225,9 @@ flat-timing-bad:
 	grep '^flat-timing: FAIL slow func, .*check_setup has 1 warnings' $(OWN_BUILD)/flat_timing-bad/unbounded.log
 
 # each partition instance's top-level drop plus the partition's own, at 1.25
-# times the warp-pass power
+# times the warp-pass power; the logic's power comes from sign-off's power
+# lists (build/signoff/NAME/power/instances.tsv), so this runs after
+# signoff-slice and signoff-top, as in make signoff
 ir-map:
 	$(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map
 
