@@ -30,10 +30,11 @@ check            result                                                       ba
 scan-shift       PASS on the partition: 2 chains of 1,067 and 1,066 flops,    a swapped SI (417 flops on no chain), an SE tied low (flush),
                  shift, one capture and shift again, no macro write while     64 SEs tied high (capture), a macro left enabled (no write
                  scan_en is high, on three seeds                              while shifting)
-scan-shift-top   PASS on the fourth and fifth top layouts with the routed     the capture enables crossed: only the domain check fails;
-                 partitions: 16 chains of 1,211 to 1,214 flops, 19,388        the first run on the fourth layout failed to trace the chains
-                 scan flops, 36 lockup latches, 13 registers outside the      through the new scan_en gates at the partitions' chain
-                 chains, each capture enable clocking its own domain only     inputs, which the trace now passes
+scan-shift-top   PASS on the fourth, fifth and ECO (8d4d4ab) top layouts      the capture enables crossed: only the domain check fails;
+                 with the routed partitions: 16 chains of 1,211 to 1,214      the first run on the fourth layout failed to trace the
+                 flops, 19,388 scan flops, 36 lockup latches, 13 registers    chains through the new scan_en gates at the partitions'
+                 outside the chains, each capture enable clocking its own     chain inputs, which the trace now passes
+                 domain only
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
