@@ -14,8 +14,10 @@
 #   - a leaf that comes late is hung higher up its own branch, or loses
 #     delay buffers from the chain that feeds it, where every port leaf
 #     below that point is late too and nothing else hangs there;
-#   - the registers whose scan input a scan_in port feeds count with them,
-#     for their hold.
+#   - registers that a scan_in port feeds at their scan input do not count:
+#     in a run that counted them, a delay buffer put in front of one of their
+#     leaves cost 25.8 ps of setup on other registers of that leaf, and the
+#     second pass's hold repair covers the scan inputs' hold anyway.
 #
 # The stage runs twice (ECO_PASS). The first pass makes all three kinds of
 # change. Its estimate from the global routes proved too coarse for a leaf
@@ -65,7 +67,7 @@ proc eco_extract { round } {
   }
 }
 
-# registers that a port reaches through logic alone, at D or SI
+# registers that a port reaches through logic alone, at D
 proc eco_port_registers { } {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -88,7 +90,7 @@ proc eco_port_registers { } {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if { [regexp {^(DFF|SDF)} $master] } {
-          if { !$forward || [[$iterm getMTerm] getName] in {D SI} } {
+          if { !$forward || [[$iterm getMTerm] getName] eq "D" } {
             dict set found $inst 1
           }
         } elseif { ![regexp {^(DLL|DHL|ICG|TIE|ogm_slice|fakeram)} $master] } {
