@@ -30,23 +30,26 @@ check            result                                                       ba
 scan-shift       PASS on the partition: 2 chains of 1,067 and 1,066 flops,    a swapped SI (417 flops on no chain), an SE tied low (flush),
                  shift, one capture and shift again, no macro write while     64 SEs tied high (capture), a macro left enabled (no write
                  scan_en is high, on three seeds                              while shifting)
-scan-shift-top   PASS on the fourth, fifth and ECO (8d4d4ab) top layouts      the capture enables crossed: only the domain check fails;
-                 with the routed partitions: 16 chains of 1,211 to 1,214      the first run on the fourth layout failed to trace the
-                 flops, 19,388 scan flops, 36 lockup latches, 13 registers    chains through the new scan_en gates at the partitions'
-                 outside the chains, each capture enable clocking its own     chain inputs, which the trace now passes
-                 domain only
+scan-shift-top   PASS on the fourth, fifth and first ECO (8d4d4ab) top        the capture enables crossed: only the domain check fails;
+                 layouts with the routed partitions: 16 chains of 1,211 to    the first run on the fourth layout failed to trace the
+                 1,214 flops, 19,388 scan flops, 36 lockup latches, 13        chains through the new scan_en gates at the partitions'
+                 registers outside the chains, each capture enable clocking   chain inputs, which the trace now passes
+                 its own domain only; not yet run on the committed ECO
+                 layout (185e636), whose chains are the same but whose clock
+                 leaves and hold buffers differ
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
-flat-timing      FAIL on the ECO layout (8d4d4ab, runs/top_route.rst): slow   on the fifth layout: a missing partition SPEF (cannot
-                 func setup -84.20 ps (113 endpoints, the warp coefficients   read), clk at 500 ps (setup -580.74 ps), test_atspeed
-                 and origins into the partitions' inputs), hold -51.38 ps;    without its set_max_delay (check_setup has 1 warnings)
-                 slow shift hold -67.14 ps; fast func hold -12.90 ps; fast
-                 shift hold -21.78 ps; through the partition boundary nets
-                 hold -2.3 to -4.1 ps. On the fifth layout (3a94866): slow
-                 func setup -80.74 ps, hold -39.45 ps; slow shift hold
-                 -56.58 ps; fast func hold -34.92 ps; fast shift hold -44.69
-                 ps
+flat-timing      FAIL on the ECO layout (185e636, runs/top_route.rst): slow   on the fifth layout: a missing partition SPEF (cannot
+                 func setup -58.45 ps (39 endpoints, the warp origins and     read), clk at 500 ps (setup -580.74 ps), test_atspeed
+                 coefficients into the partitions' inputs), hold -31.63 ps;   without its set_max_delay (check_setup has 1 warnings)
+                 slow shift hold -48.87 ps; fast func hold -9.92 ps; fast
+                 shift hold -19.64 ps; through the partition boundary nets
+                 hold +15.2 to +18.4 ps. On the first ECO run (8d4d4ab):
+                 slow func setup -84.20 ps, hold -51.38 ps; slow shift hold
+                 -67.14 ps. On the fifth layout (3a94866): slow func setup
+                 -80.74 ps, hold -39.45 ps; slow shift hold -56.58 ps; fast
+                 func hold -34.92 ps; fast shift hold -44.69 ps
 ir-map           PASS on the ECO layout (8d4d4ab) with the logic's power      a missing top database (cannot read), a limit of 0.01% (16
                  measured by sign-off over the workload's warp pass (9.75 mW  rails above it), a missing list of the partition's measured
                  a partition, 6.81 mW in the top, each instance as listed),   power (cannot read)
@@ -65,7 +68,7 @@ The hold misses of the flat runs lie at the input port registers (``odom_valid``
 
 The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
 On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does.
-On the ECO layout the worst path (``u_xform/warp_origin_y[22]`` into ``u_slice0/origin_y[22]``, -84.2 ps) reaches the partition's pin with a transition of 214 ps, and the first of the six hold buffers behind the pin takes 72 ps where the others take about 30. The partition's slow view gives that pin a setup constraint of -145 ps (rise) and -130 ps (fall) against its clock pin as a scalar, with no index on the input's transition, so it cannot see a slow input. That is the likely cause of the gap; it was read from the reports and not yet confirmed by a change.
+On the first ECO run (8d4d4ab) the worst path (``u_xform/warp_origin_y[22]`` into ``u_slice0/origin_y[22]``, -84.2 ps, and -58.45 ps on the committed ECO layout) reaches the partition's pin with a transition of 214 ps, and the first of the six hold buffers behind the pin takes 72 ps where the others take about 30. The partition's slow view gives that pin a setup constraint of -145 ps (rise) and -130 ps (fall) against its clock pin as a scalar, with no index on the input's transition, so it cannot see a slow input. That is the likely cause of the gap; it was read from the reports and not yet confirmed by a change.
 
 A probe of the IR map's partition part on the same partition database (scratch runs, not committed) found why the earlier map failed: its worst own drop, 18.0 mV on VSS, lay on a row segment at the east edge near (171.6, 19.4) um, where sign-off's own drop analysis of the partition has 0.66 mV. The layer and via resistances in the map's session were the same as sign-off's, and feeding the partition from points where the top's M7 straps cross its M6 pins gave 19.4 mV, so neither explained it. The power did: the static activity put 84.6 mW on the partition's logic, which the map then scaled to the plan's 27.9 mW, and spread it unlike the workload. With each instance's power from sign-off's workload run (build/signoff/ogm_slice/power/instances.tsv), the worst own drop moved to the cells where sign-off has its worst, at 0.502% and 0.561%. The map now takes those measured powers by default (``IR_POWER=measured``); ``IR_POWER=static`` repeats the earlier map.
 

@@ -175,26 +175,57 @@ The second pass only adds or takes out delay buffers where it can, then repairs 
 Before it, a trial that iterated on the estimate from global routing after each change, with each leaf's difference between extraction and estimate added back, routed in detail once: every port register came within 41 ps of the mean at SS and the clocks check passed, but the leaves hung on long nets higher up the tree came 14 to 19 ps later than the estimate had said, and a first try of an incremental detailed route of the changed nets alone stopped on an untouched net (``checkConnectivity break, net scan_in[15]``).
 That is why every signal wire is taken off and the flow's detailed route runs whole in each pass.
 
-The two passes (log ``build/ogm/logs/asap7/ogm/eco/5_0_eco_pass1.log`` and ``..._pass2.log``):
+The committed stage (commit 185e636) counts the port registers at D only. Its two passes, from the fifth layout (logs ``build/ogm/logs/asap7/ogm/eco/5_0_eco_pass1.log`` and ``..._pass2.log``):
 
 =====  ========================================================================  ============================
 pass   changes                                                                   worst port register offset
                                                                                  before, SS / FF (ps)
 =====  ========================================================================  ============================
-1      17 leaves behind 1 to 3 delay buffers, 8 leaves or branch buffers hung    -82.0 / -50.3
+1      10 leaves behind 1 to 3 delay buffers, 6 leaves or branch buffers hung    -82.0 / -50.3
        higher, 3 stages out of the raw-clock delay chain
-2      5 leaves behind one more delay buffer, 8 leaves with one of the first     -53.5 / -38.2
-       pass's delay buffers taken out, 4 leaves hung higher; repair: 126 cells
-       resized, 121 buffers removed, 4 inserted, 40 hold buffers
+2      5 leaves behind one more delay buffer, 7 leaves with one of the first     -39.5 / +32.1
+       pass's delay buffers taken out, 4 leaves hung higher; repair: 53 cells
+       resized, 90 buffers removed, 1 inserted, 79 hold buffers
 =====  ========================================================================  ============================
 
-Both passes count the registers whose scan input a scan_in port feeds among the port registers, for their hold; in the first pass one of them put a delay buffer in front of ``clkbuf_leaf_60_core_clk_regs``, which launches the worst setup path below.
-The whole stage took 68 minutes on eight threads, most of it in the two detailed routes.
+The stage took 79 minutes on eight threads, most of it in the two detailed routes; its result was built in a scratch flow variant from a copy of the script whose code equals the committed one (only comments differ), moved into the ``eco`` variant, and its stamp recorded for that commit.
+
+The first run of the two-pass stage (commit 8d4d4ab) also counted the registers whose scan input a scan_in port feeds, for their hold. Its first pass then put a delay buffer in front of ``clkbuf_leaf_60_core_clk_regs`` for one of them, which delayed the other registers on that leaf and cost 25.8 ps of setup into ``u_xform/dx``; the second pass's hold repair covers the scan inputs anyway. Its sign-off is the first table below.
 
 Sign-off of the ECO layout
 --------------------------
 
-``signoff run signoff/ogm.toml --record`` on the ECO layout (commit 8d4d4ab): SIGNOFF OPEN, 26 checks passed, and only slack, mutants and drc open, each on its pending row.
+``signoff run signoff/ogm.toml --record`` on the committed ECO layout (commit 185e636): SIGNOFF OPEN, 26 checks passed, and only slack (three endpoints), mutants and drc open, each on its pending row.
+
+===============  ==========================================  ==========================================
+check            first ECO run (8d4d4ab)                     ECO layout (185e636)
+===============  ==========================================  ==========================================
+clocks           pass: 39.4 / 27.9 / 20.8 ps                 pass: 27.8 / 23.4 / 21.1 ps (SS / TT / FF);
+                                                             shift 29.2 ps
+setup, func SS   -25.8 ps into ``u_xform/dx``                pass
+output setup     -19.6 ps into ``scan_out[13]``              -8.1 ps from ``u_slice2``'s ``scan_out[1]``
+                                                             into ``scan_out[5]`` (one endpoint)
+hold, func       pass                                        pass
+hold, shift      -17.1 ps SS, -4.1 ps TT at                  -4.8 ps SS (``scan_in[10]`` into
+                 ``odom_credits[1]``                         ``u_distrib/evidence_store[10][5]``), -0.5 ps
+                                                             FF (``odom_data[4]`` into ``odom_word[4]``)
+ir               1.357% / 1.519%                             1.357% (VSS) / 1.519% (VDD)
+drc              9,334 inside the SRAMs                      9,334 (9,226 M4.W.3, 108 M4.S.2), all inside
+                                                             an SRAM's outline
+mutants          83.3%                                       83.3%
+===============  ==========================================  ==========================================
+
+Figures: 239.7 mW, 2,332.7 um2 of the top's own cells, 238,039 um of wire. The flow's final report on the same layout gave -8.9 ps setup and +5.0 ps hold.
+
+What is left:
+
+- ``scan_out[5]``'s path starts at a partition's output pin, so no top clock leaf moves it, and the second pass's setup repair on the global routes' estimate did not mend it.
+- The two shift-mode hold misses: the repair runs with the functional constraints (scan_en free), and shift mode's budgets count from the mean of scan_clk's registers, which differs; a repair under the shift constraints is not yet part of the stage.
+
+Sign-off of the first ECO run
+-----------------------------
+
+``signoff run signoff/ogm.toml --record`` on the first ECO run's layout (commit 8d4d4ab): SIGNOFF OPEN, 26 checks passed, and only slack, mutants and drc open, each on its pending row.
 
 ===============  ==========================================  ==========================================
 check            fifth layout                                ECO layout
@@ -219,7 +250,7 @@ Figures: 239.7 mW, 2,336.8 um2 of the top's own cells, 238,108 um of wire.
 The markers were placed in the partitions' frames (the instances' placements in the DEF) and compared with the outlines of the eight SRAMs in the partition's database; all 9,334 fall within 0.1 um of an outline.
 The flow's final report on the same layout gave -25.8 ps setup and -4.9 ps hold.
 
-What the ECO left:
+What the first run left:
 
 - The setup miss into ``u_xform/dx`` comes from the first pass's delay buffer in front of ``clkbuf_leaf_60_core_clk_regs``, put there for a register on that leaf that ``scan_in`` feeds, which is not a port register to sign-off. Counting the registers at D alone would leave that leaf alone; the second pass's hold repair already covers the scan inputs' hold.
 - ``scan_out[13]`` is driven from a partition's output pin, so no top clock leaf moves it; the second pass's setup repair did not mend it on the global routes' estimate.
