@@ -50,18 +50,19 @@ flat-timing      FAIL on the ECO layout (185e636, runs/top_route.rst): slow   on
                  -67.14 ps. On the fifth layout (3a94866): slow func setup
                  -80.74 ps, hold -39.45 ps; slow shift hold -56.58 ps; fast
                  func hold -34.92 ps; fast shift hold -44.69 ps
-ir-map           PASS on the ECO layout (8d4d4ab) with the logic's power      a missing top database (cannot read), a limit of 0.01% (16
-                 measured by sign-off over the workload's warp pass (9.75 mW  rails above it), a missing list of the partition's measured
-                 a partition, 6.81 mW in the top, each instance as listed),   power (cannot read)
-                 at 1.25 times, with 3.5 mW on each accessed macro and 0.1
-                 mW on the others: every instance rail within 3.0%, worst
-                 u_slice7 VDD 1.666% at the top plus 0.502% of its own
-                 (2.168%); the partition's own drop 0.502% (VDD) and 0.561%
-                 (VSS) at the cells where sign-off's own analysis has its
-                 worst; the top's own cells 1.068%. Before, with the plan's
-                 estimate of the logic's power (27.9 mW a partition, 14.5 mW
-                 in the top) spread by a static activity: FAIL, worst
-                 u_slice0 VSS 2.463% plus 2.573% (5.036%)
+ir-map           PASS on the ECO layout (185e636, and the same on 8d4d4ab)    a missing top database (cannot read), a limit of 0.01% (16
+                 with the logic's power measured by sign-off over the         rails above it), a missing list of the partition's measured
+                 workload's warp pass (9.75 mW a partition, 6.81 mW in the    power (cannot read), on 8d4d4ab
+                 top, each instance as listed), at 1.25 times, with 3.5 mW
+                 on each accessed macro and 0.1 mW on the others: every
+                 instance rail within 3.0%, worst u_slice7 VDD 1.666% at the
+                 top plus 0.502% of its own (2.168%); the partition's own
+                 drop 0.502% (VDD) and 0.561% (VSS) at the cells where sign-
+                 off's own analysis has its worst; the top's own cells
+                 1.061%. Before, with the plan's estimate of the logic's
+                 power (27.9 mW a partition, 14.5 mW in the top) spread by a
+                 static activity: FAIL, worst u_slice0 VSS 2.463% plus
+                 2.573% (5.036%)
 ===============  ===========================================================  ===========================================================
 
 The hold misses of the flat runs lie at the input port registers (``odom_valid`` into ``odom_credits[1]`` and ``odom_ready``, ``scan_in[11]``, ``rst_n``, ``result_ready``), the same paths that sign-off passes or misses by up to 17 ps. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers; that this difference in the reference explains the gap is likely but was not measured.
