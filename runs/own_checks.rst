@@ -52,7 +52,7 @@ flat-timing      FAIL on the ECO layout (185e636, runs/top_route.rst): slow   on
                  func hold -34.92 ps; fast shift hold -44.69 ps
 ir-map           PASS on the ECO layout (185e636, and the same on 8d4d4ab)    a missing top database (cannot read), a limit of 0.01% (16
                  with the logic's power measured by sign-off over the         rails above it), a missing list of the partition's measured
-                 workload's warp pass (9.75 mW a partition, 6.81 mW in the    power (cannot read), on 8d4d4ab
+                 workload's warp pass (9.75 mW a partition, 6.80 mW in the    power (cannot read), on 8d4d4ab
                  top, each instance as listed), at 1.25 times, with 3.5 mW
                  on each accessed macro and 0.1 mW on the others: every
                  instance rail within 3.0%, worst u_slice7 VDD 1.666% at the
