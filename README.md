@@ -38,7 +38,7 @@ Figures of paths that touch the SRAMs are estimates, because the SRAM ships a ty
 Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels; constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session), signed off; the top's floorplan, power grid from the bumps, sixteen scan chains with lockup latches (19,388 scan flops, 36 latches), clock tree balanced against the partitions' insertion delay, routing and GDS, and a scripted ECO on the routed top that brings its port registers within 27.8 ps of the mean; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency, and the summed IR map of every instance at 1.25 times the warp-pass power, which passes with the logic's power measured by sign-off's workload run (it failed on the plan's earlier estimate of that power, runs/own_checks.rst).
 
 Open: the top's misses in signoff/pending: output setup into `scan_out[5]` from a partition's output pin, and two shift-mode hold paths that the ECO's repair, run under the functional constraints, does not see; the mutant bar at the top, which a register added after the freeze brought to 83.3% (its survivor shows only in a capture, runs/top_route.rst); flat timing of both levels, which fails at the partitions' warp inputs by 58.5 ps where sign-off, timing the partitions by their views, meets setup (likely the views' scalar input constraints, blind to the slow transitions at those pins), and at input port registers; `make signoff` from a clean checkout has not been run end to end.
-The scan shift simulation passes through the top's 16 chains and the partitions' on the fourth and fifth layouts and the first ECO run (not yet on the committed ECO layout), and on the partition alone, as does the BIST simulation with a stuck bit in each buffer (runs/own_checks.rst).
+The scan shift simulation passes through the top's 16 chains and the partitions' on the fourth and fifth layouts and both ECO layouts, and on the partition alone, as does the BIST simulation with a stuck bit in each buffer (runs/own_checks.rst).
 
 The RTL is frozen at commit ce3e384 (doc/plan.rst, RTL freeze); the two later changes, each for a failing check, are listed there.
 Mutant survivors are listed in runs/bench.rst.
