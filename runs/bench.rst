@@ -2,13 +2,13 @@
 Bench, coverage and mutants
 ===========================
 
-The bench and the function checks were run on the RTL of commit f2f8721 with ``signoff run --only lock,design,bench`` and ``--only mutants,coverage`` (4 cores) at both levels.
+The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` and ``--only mutants,coverage`` (4 cores) at both levels, with the bench of the commit that adds the capture tests.
 The partition is tested where it stands, through the top's bench (instances ``dut.u_slice0`` to ``dut.u_slice7``).
 
 ======================  ============  =============  ==============================================
 check                   ogm           ogm_slice      note
 ======================  ============  =============  ==============================================
-bench                   16 of 16      14 of 14       eleven runs, each under 1.3 s of simulation
+bench                   16 of 16      14 of 14       eleven runs; registers now simulates 17 us
 coverage                pass          pass           lines and branches at least 90%
 mutants                 pass          pass           survivors below
 ======================  ============  =============  ==============================================
@@ -24,58 +24,68 @@ and ``bench_warp_cycles=1024``.
 Survivors
 =========
 
-The bars passed with seven survivors.
-The ``bist`` run now also resets the core alone after a finished BIST and again in the middle of one, checks that STATUS reads 00000001 after each clear pass, and runs a full BIST after each reset, since no run had reset the core with BIST state in the partitions.
-With that bench both levels' mutant checks pass and keep all seven, in the runs build/signoff/tbhelp.top.mutants and build/signoff/tbhelp.slice.mutants::
+The ``registers`` run now ends with two capture tests in test mode, first with ``test_atspeed`` low and then with it high.
+Each test leaves five different results waiting at the result port and a read of ID acknowledged, stops both clock domains by raising ``test_mode`` with ``scan_en`` low, and then makes 20 captures of 130 clk cycles each.
+A capture holds ``rst_n`` low for 60 cycles, which clears the pulse shift registers of both scan clock controllers, and its release opens a capture window.
+Both domains sample ``rst_n`` only on their capture pulses, after the release, so nothing else is reset.
+``scan_en`` is never raised, because a shift edge would move every flop of the scan-inserted netlist, and so gate simulation runs the same steps as the RTL.
 
-    PASS  mutants      2 of 2 items passed, 1065 s      (ogm)
-    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
-    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+The capture enables are scan registers that only the chain loads, so each one keeps the value that it started with.
+A domain therefore gets either no pulse in every capture or the full count in every one, and the bench accepts either but not a mix.
+The tests check the following:
 
-    PASS  mutants      2 of 2 items passed, 450 s       (ogm_slice)
-    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
-    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+- No output of either domain moves while ``rst_n`` is low.
+- The core takes exactly one result for each capture pulse, one or two in a capture, as long as results wait, and each result matches the model.
+- ``reg_ack`` falls at the register side's first capture pulse, after which a read of SATURATION is stepped through the handshake and returns 00007F80.
+- After test mode, CYCLE has counted the capture pulses and no edge of the stopped clock, to within one cycle of the count read before test mode.
 
-The bench runs build/signoff/tbhelp.top.bench and build/signoff/tbhelp.slice.bench, and the coverage checks of the mutant runs, pass as well::
+Each of these checks was seen to fail once on a deliberately wrong expectation.
+From zeros every capture enable starts low, so the bench run sees no pulse.
+The mutant runs start from all ones and see one core pulse per capture (two at speed), and the read ends in capture 12 (capture 7 at speed).
+Gate simulation passed at both levels, on the synthesized and the final netlists, from three random starts and from all ones (build/signoff/tbhelp3.top.gatesim and tbhelp3.slice.gatesim), and at the top it met all four combinations of the two enables.
 
-    PASS  bench        16 of 16 items passed, 167 s     (ogm)
-    PASS  bench        14 of 14 items passed, 156 s     (ogm_slice)
-    PASS  coverage     3 of 3 items passed, 344 s       (ogm)
-    PASS  coverage     3 of 3 items passed, 272 s       (ogm_slice)
+The register side's pulses are not counted one by one, because no register port output changes on every ``reg_clk`` pulse.
+The bench sees them only through the handshake, which must advance in the capture windows and nowhere else.
 
-The workload's figures are those above.
+With this bench the top's draw catches both former survivors in test mode, in build/signoff/tbhelp3.top.mutants::
 
-Reading the RTL gives the reasons below why the functional bench does not reach them. They are arguments from the code, not proofs by a tool, and the two BIST survivors and the in-flight one stay open for a better test:
+    15,all,caught,test=registers,rtl/ogm_occ.sv:28: u_test.u_core_occ.capture_enable_n inverted at pin A of u_test.u_core_occ.u_capture_enable_inv
+    20,all,caught,test=registers,rtl/ogm_test.sv:30: u_test.clk_reset_n inverted
+
+Mutant 15 makes the core's capture enable change on every ``scan_clk`` edge.
+A capture lasts an odd number of ``scan_clk`` periods, so successive captures give the core one pulse and none in turn (``capture 1 takes 1 results, expected 0``).
+Mutant 20 holds the register side's controller in reset while ``rst_n`` is high, so its pulse comes while ``rst_n`` is low (``reg_ack or reg_rdata moves while rst_n is low in capture 0``).
+
+=========  ===================================  ==========  =========================  =====================
+level      folder                               bench       all                        control
+=========  ===================================  ==========  =========================  =====================
+ogm        tbhelp3.top.bench, .top.mutants      16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
+ogm_slice  tbhelp3.slice.bench, .slice.mutants  14 of 14    29 of 30, 96.7 %           17 of 20, 85 %
+=========  ===================================  ==========  =========================  =====================
+
+Before this change the top's draw caught 25 of 30 (83.3 %), and the partition's figures are unchanged.
+Line coverage at the top rose to 100 % (955 of 955), and the workload's figures are the same as above.
+The top's mutant check still reports FAIL, because the pending row ``ogm:mutants:*`` no longer covers a failing item and the command asks for the row to be removed.
+
+The survivors below remain, with the reasons argued from the code:
 
 - ``rtl/ogm_warp.sv:152``, ``window_word[0]`` stuck at 1 in the even word select (top draw, survivor 4).
   It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output.
-- ``rtl/ogm_warp.sv:118``, bit 4 of the row counter after a launch inverted (top draw, survivor 22).
+- ``rtl/ogm_warp.sv:118``, bit 4 of the row counter after a launch inverted (top draw, survivor 23).
   Bit 4 then flips at every word, but a row has sixteen word slots, so the counter holds the true row in the slot of word 15, the only one in which it is compared.
 - ``rtl/ogm_warp.sv:115``, ``start`` stuck at 0 in the row counter (top control draw, survivor 95).
   The start branch holds the row, and so do the other branches while no pass is launched or running, which is the only time the top gives a start.
 - ``rtl/ogm_bist.sv:119``, ``final_2`` inverted in the done flag (top draw, survivor 7).
   Partition 3 then reports done from the cycle after its start. The top waits for all eight, and the other reader of the flag qualifies the fail bit, which stays 0 while every macro works.
-  Only a failing macro shows it, as in the BIST simulation with a stuck bit on the final netlist, and the RTL bench has none.
-- ``rtl/ogm_occ.sv:28``, the capture enable's inverter input inverted (top draw, survivor 15).
-  The capture enable acts only with ``test_mode`` high, and its value comes from the scan chain, which the RTL does not have.
-  The bench runs only in functional mode, so no run reaches it without scan or test mode.
+  Only a failing macro shows it. The bench cannot make one, because the command's bench may not reach inside the design and the mutant check builds it against a flattened netlist, in which no internal name resolves.
 - ``rtl/ogm_bist.sv:35``, the reset term of the BIST clock gate enable stuck at 0 (partition control draw, survivor 95).
-  A reset while BIST is idle then leaves the done and fail flags as they were. The new reset after a finished BIST is this case, but the stale done is cleared by the next start before the top can see BIST end, and a fail flag is 0 without a failing macro.
+  A reset while BIST is idle then leaves the done and fail flags as they were. The stale done is cleared by the next start before the top can see BIST end, and a fail flag is 0 without a failing macro.
 - ``rtl/ogm_bist.sv:68``, ``clearing`` inverted (partition control draw, survivor 109).
-  The mutant inverts the flag at its readers and in its hold path, so the flag toggles every cycle. It is read only at the end of an element, and every element of the clear pass and of March C- lasts 256 or 512 cycles, so it reads the right value there.
-  A reset in the middle of BIST does not change this, because the clear pass that follows loads the flag again.
-
-The partition's draw also leaves two survivors that the list above had left out, both in the earlier run of that draw as well:
-
-- ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (survivor 7).
+  The flag then toggles every cycle, but it is read only at the end of an element, and every element lasts 256 or 512 cycles, so it reads the right value there.
+- ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (partition draw, survivor 7).
   It changes ``qry_occ`` only between valid outputs, and the top reads it only with ``qry_occ_valid``.
-- ``rtl/ogm_integ.sv:53``, ``in_flight`` stuck at 0 (survivor 101), so an update in flight reads its bank as well.
-  The forwarding run now also sends path requests right behind updates to one word at distances 1 to 3, interleaved with another word of the same bank, and checks the results and the columns against the model. The mutant survives this run too (see below).
-  The update still takes its base word from M, W1 or W2, so the extra read loads a capture register that nothing reads in the next cycle, or meets the write-back to the same bank, where the write takes the port.
-  It can change an output only when an update and a query reach the partition in the same cycle, and the command's proof, which leaves the partition's inputs free, finds a difference that way (``Networks are not equivalent.`` in frame 3).
-  The partition's interface excludes that case and the distributor never issues it, so no run of the top's bench can show the mutant. It stays listed.
-
-Eight partition mutants were set aside by the command's rule (idle RAM pins, unused reads or word order, or scan mode) without proof.
+- ``rtl/ogm_integ.sv:53``, ``in_flight`` stuck at 0 (partition control draw, survivor 101).
+  It can change an output only when an update and a query reach the partition in the same cycle, which the partition's interface excludes and the distributor never issues.
 
 Queries behind updates in flight
 ================================

@@ -35,6 +35,13 @@ module ogm_tb;
   localparam int BIST_CYCLES = 5120;
   localparam int MOST_ERRORS = 20;
 
+  // a capture holds rst_n low for longer than the register side's reset synchronizer and pulse shift register
+  // take together, and lasts 130 clk cycles, an odd number of scan_clk periods, so that a capture enable that
+  // changed on every scan_clk edge would differ between successive captures
+  localparam int CAPTURE_RESET_CYCLES = 60;
+  localparam int CAPTURE_WINDOW_CYCLES = 70;
+  localparam int CAPTURES = 20;
+
   // clocks
 
   real period_ns = 1.0;
@@ -136,6 +143,9 @@ module ogm_tb;
   longint release_cycle = 0;
   bit reset_seen = 1'b0;
   int register_low_edges = 0;
+  bit capturing = 1'b0;
+  longint frozen_cycles = 0;
+  longint capture_pulses = 0;
 
   offer_t evidence_queue[$];
   offer_t odometry_queue[$];
@@ -179,100 +189,107 @@ module ogm_tb;
 
   always @(posedge clk) begin
     cycle++;
+    if (test_mode)
+      frozen_cycles++;
 
-    // reset tracking
-    if (!rst_n) begin
-      low_edges++;
-      since_release = -1;
-      if (low_edges >= 3)
-        reset_seen = 1'b1;
-    end
-    else begin
-      if (since_release < 0) begin
-        release_time = $realtime;
-        release_cycle = cycle;
-        model.reset();
-        expected_results.delete();
-        touched.delete();
+    // in test mode the capture steps watch the ports themselves
+    if (!capturing) begin
+      // reset tracking
+      if (!rst_n) begin
+        low_edges++;
+        since_release = -1;
+        if (low_edges >= 3)
+          reset_seen = 1'b1;
       end
-      since_release++;
-      low_edges = 0;
-    end
-
-    // nothing is accepted while the core is held in reset or clearing the grid
-    if ((!rst_n && low_edges >= 3) || (rst_n && since_release <= CLEAR_CYCLES)) begin
-      if (stereo_ready || odom_ready || path_ready || result_valid)
-        fail($sformatf("ready or result_valid high %s (stereo %b odom %b path %b result %b)",
-                       rst_n ? "during the clear pass" : "in reset", stereo_ready, odom_ready, path_ready, result_valid));
-    end
-    if (reset_seen && $isunknown({stereo_ready, odom_ready, path_ready, result_valid}))
-      fail("unknown value on a ready or result_valid after reset");
-
-    // transfers of one edge in their defined order: odometry, evidence, path request
-    if (odom_valid && odom_ready) begin
-      model.warp(odom_data);
-      odometry_count++;
-      last_odometry_cycle = cycle;
-      if (odometry_queue.size() > 0)
-        void'(odometry_queue.pop_front());
-    end
-    if (stereo_valid && stereo_ready) begin
-      model.update(stereo_data);
-      touched.push_back(int'(stereo_data[6:0]) + 128 * int'(stereo_data[12:7]));
-      evidence_count++;
-      last_evidence_cycle = cycle;
-      if (measuring) begin
-        if (measured_beats == 0)
-          measured_first = cycle;
-        measured_last = cycle;
-        measured_beats++;
+      else begin
+        if (since_release < 0) begin
+          release_time = $realtime;
+          release_cycle = cycle;
+          frozen_cycles = 0;
+          capture_pulses = 0;
+          model.reset();
+          expected_results.delete();
+          touched.delete();
+        end
+        since_release++;
+        low_edges = 0;
       end
-      if (evidence_queue.size() > 0)
-        void'(evidence_queue.pop_front());
-    end
-    if (path_valid && path_ready) begin
-      expected_results.push_back(model.path(path_data));
-      path_count++;
-      last_path_cycle = cycle;
-      if (path_queue.size() > 0)
-        void'(path_queue.pop_front());
-    end
-    if (result_valid && result_ready) begin
-      result_count++;
-      if (expected_results.size() == 0)
-        fail($sformatf("result %h with no path request outstanding", result_data));
-      else if (result_data !== expected_results[0])
-        fail($sformatf("result %0d is %h, expected %h", result_count, result_data, expected_results.pop_front()));
-      else
-        void'(expected_results.pop_front());
-    end
 
-    // drive the next offers
-    if (odometry_queue.size() > 0 && odometry_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
-      odom_valid <= 1'b1;
-      odom_data <= odometry_queue[0].data;
+      // nothing is accepted while the core is held in reset or clearing the grid
+      if ((!rst_n && low_edges >= 3) || (rst_n && since_release <= CLEAR_CYCLES)) begin
+        if (stereo_ready || odom_ready || path_ready || result_valid)
+          fail($sformatf("ready or result_valid high %s (stereo %b odom %b path %b result %b)",
+                         rst_n ? "during the clear pass" : "in reset", stereo_ready, odom_ready, path_ready, result_valid));
+      end
+      if (reset_seen && $isunknown({stereo_ready, odom_ready, path_ready, result_valid}))
+        fail("unknown value on a ready or result_valid after reset");
+
+      // transfers of one edge in their defined order: odometry, evidence, path request
+      if (odom_valid && odom_ready) begin
+        model.warp(odom_data);
+        odometry_count++;
+        last_odometry_cycle = cycle;
+        if (odometry_queue.size() > 0)
+          void'(odometry_queue.pop_front());
+      end
+      if (stereo_valid && stereo_ready) begin
+        model.update(stereo_data);
+        touched.push_back(int'(stereo_data[6:0]) + 128 * int'(stereo_data[12:7]));
+        evidence_count++;
+        last_evidence_cycle = cycle;
+        if (measuring) begin
+          if (measured_beats == 0)
+            measured_first = cycle;
+          measured_last = cycle;
+          measured_beats++;
+        end
+        if (evidence_queue.size() > 0)
+          void'(evidence_queue.pop_front());
+      end
+      if (path_valid && path_ready) begin
+        expected_results.push_back(model.path(path_data));
+        path_count++;
+        last_path_cycle = cycle;
+        if (path_queue.size() > 0)
+          void'(path_queue.pop_front());
+      end
+      if (result_valid && result_ready) begin
+        result_count++;
+        if (expected_results.size() == 0)
+          fail($sformatf("result %h with no path request outstanding", result_data));
+        else if (result_data !== expected_results[0])
+          fail($sformatf("result %0d is %h, expected %h", result_count, result_data, expected_results.pop_front()));
+        else
+          void'(expected_results.pop_front());
+      end
+
+      // drive the next offers
+      if (odometry_queue.size() > 0 && odometry_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
+        odom_valid <= 1'b1;
+        odom_data <= odometry_queue[0].data;
+      end
+      else begin
+        odom_valid <= 1'b0;
+        odom_data <= {$urandom, $urandom};
+      end
+      if (evidence_queue.size() > 0 && evidence_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
+        stereo_valid <= 1'b1;
+        stereo_data <= evidence_queue[0].data[44:0];
+      end
+      else begin
+        stereo_valid <= 1'b0;
+        stereo_data <= {$urandom, $urandom};
+      end
+      if (path_queue.size() > 0 && path_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
+        path_valid <= 1'b1;
+        path_data <= path_queue[0].data[15:0];
+      end
+      else begin
+        path_valid <= 1'b0;
+        path_data <= 16'($urandom);
+      end
+      result_ready <= !chance(result_stall_percent);
     end
-    else begin
-      odom_valid <= 1'b0;
-      odom_data <= {$urandom, $urandom};
-    end
-    if (evidence_queue.size() > 0 && evidence_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
-      stereo_valid <= 1'b1;
-      stereo_data <= evidence_queue[0].data[44:0];
-    end
-    else begin
-      stereo_valid <= 1'b0;
-      stereo_data <= {$urandom, $urandom};
-    end
-    if (path_queue.size() > 0 && path_queue[0].start <= cycle && !chance(valid_gap_percent)) begin
-      path_valid <= 1'b1;
-      path_data <= path_queue[0].data[15:0];
-    end
-    else begin
-      path_valid <= 1'b0;
-      path_data <= 16'($urandom);
-    end
-    result_ready <= !chance(result_stall_percent);
   end
 
   // register port monitor
@@ -1225,6 +1242,227 @@ module ogm_tb;
     check_touched_columns(4);
   endtask
 
+  // capture pulses in test mode
+
+  // test_mode changes only while clk and reg_clk are both low, so that no clock multiplexer cuts a pulse
+  task automatic switch_test_mode(bit level);
+    @(negedge reg_clk);
+    @(negedge clk);
+    test_mode = level;
+  endtask
+
+  function automatic logic [18:0] core_outputs();
+    return {stereo_ready, odom_ready, path_ready, result_valid, result_data};
+  endfunction
+
+  function automatic logic [32:0] register_outputs();
+    return {reg_ack, reg_rdata};
+  endfunction
+
+  // CYCLE less the clk edges that reached the core since the release, read from a reg_clk edge so that the
+  // request synchronizer spreads it by one cycle at most
+  task automatic cycle_offset(output longint offset);
+    logic [31:0] value;
+    longint edges;
+    @(posedge reg_clk);
+    edges = cycle - release_cycle - frozen_cycles + capture_pulses;
+    reg_read(REG_CYCLE, value);
+    offset = longint'(value) - edges;
+  endtask
+
+  task automatic wait_register_ack(bit level);
+    int waited = 0;
+    while (reg_ack !== level && waited < REGISTER_TIMEOUT) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== level)
+      fail($sformatf("reg_ack never %s after test mode", level ? "rises" : "falls"));
+  endtask
+
+  // the port moves once for each result taken, since the waiting results differ from one another
+  task automatic result_moved(int capture);
+    if (expected_results.size() == 0) begin
+      fail($sformatf("the result port moves in capture %0d with no result waiting", capture));
+      return;
+    end
+    void'(expected_results.pop_front());
+    result_count++;
+    if (expected_results.size() > 0 && (result_valid !== 1'b1 || result_data !== expected_results[0]))
+      fail($sformatf("capture %0d shows result %b %h, expected %h", capture, result_valid, result_data, expected_results[0]));
+    if (expected_results.size() == 0 && result_valid !== 1'b0)
+      fail($sformatf("result_valid stays high in capture %0d after the last result", capture));
+  endtask
+
+  // a pulse on rst_n clears both controllers' pulse shift registers and its release opens a capture window.
+  // scan_en stays low, because a shift edge would move every flop of the scan-inserted netlist, and both
+  // domains sample rst_n only on their capture pulses, after the release, so nothing else is reset.
+  task automatic capture(input int number, output int result_moves, output bit register_moved);
+    logic [18:0] core_held;
+    logic [32:0] register_held;
+    logic [16:0] result_seen;
+    core_held = core_outputs();
+    register_held = register_outputs();
+    result_moves = 0;
+    register_moved = 1'b0;
+
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (CAPTURE_RESET_CYCLES) begin
+      @(negedge clk);
+      if (core_outputs() !== core_held) begin
+        fail($sformatf("a core port output moves while rst_n is low in capture %0d", number));
+        core_held = core_outputs();
+      end
+      if (register_outputs() !== register_held) begin
+        fail($sformatf("reg_ack or reg_rdata moves while rst_n is low in capture %0d", number));
+        register_held = register_outputs();
+      end
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+
+    result_seen = {result_valid, result_data};
+    repeat (CAPTURE_WINDOW_CYCLES) begin
+      @(negedge clk);
+      if ({result_valid, result_data} !== result_seen) begin
+        result_moves++;
+        result_moved(number);
+        result_seen = {result_valid, result_data};
+      end
+      if (register_outputs() !== register_held)
+        register_moved = 1'b1;
+    end
+  endtask
+
+  // each capture enable holds the value that it started with, since only the scan chain loads it, so a
+  // domain gets no pulse in any capture or the full count in every one
+  task automatic capture_test(bit atspeed);
+    int pulses;
+    int core_pulses;
+    int expected_moves;
+    int result_moves;
+    bit register_moved;
+    bit register_enabled;
+    int register_step;
+    int register_done;
+    int waited;
+    longint offset_before;
+    longint offset_after;
+    pulses = atspeed ? 2 : 1;
+
+    // five different results waiting
+    for (int k = 0; k < 5; k++)
+      for (int n = 0; n < 40; n++)
+        offer_evidence(beat(64, 6 + 12 * k, same_deltas(7)));
+    quiesce();
+    result_stall_percent = 100;
+    for (int k = 0; k < 5; k++)
+      offer_path(request(6 + 12 * k, 0, 0, 0));
+    wait_offers();
+    wait_cycles(400);
+    if (expected_results.size() != 5 || result_valid !== 1'b1 || result_data !== expected_results[0])
+      fail("five results do not wait at the result port before test mode");
+    cycle_offset(offset_before);
+
+    // a read left acknowledged
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b0;
+    reg_addr <= REG_ID;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+    if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE)
+      fail($sformatf("the read of ID before test mode gives reg_ack %b, data %h", reg_ack, reg_rdata));
+
+    // both domains stopped
+    capturing = 1'b1;
+    test_atspeed = atspeed;
+    switch_test_mode(1'b1);
+    result_ready <= 1'b1;
+    reg_req <= 1'b0;
+
+    core_pulses = -1;
+    register_enabled = 1'b0;
+    register_step = 0;
+    register_done = -1;
+    for (int k = 0; k < CAPTURES; k++) begin
+      expected_moves = core_pulses < expected_results.size() ? core_pulses : expected_results.size();
+      capture(k, result_moves, register_moved);
+
+      // core side at the result port
+      if (core_pulses < 0) begin
+        if (result_moves != 0 && result_moves != pulses)
+          fail($sformatf("the first capture gives the core %0d pulses, expected 0 or %0d", result_moves, pulses));
+        core_pulses = result_moves;
+      end
+      else if (result_moves != expected_moves)
+        fail($sformatf("capture %0d takes %0d results, expected %0d", k, result_moves, expected_moves));
+      capture_pulses += core_pulses;
+
+      // register side, a stepped read
+      if (k == 0)
+        register_enabled = register_moved;
+      else if (!register_enabled && register_moved)
+        fail($sformatf("the register port moves in capture %0d after a first capture without a pulse", k));
+      if (register_enabled) begin
+        case (register_step)
+          0: begin
+            if (reg_ack !== 1'b0)
+              fail("reg_ack stays high after the register side's first capture pulse");
+            reg_req <= 1'b1;
+            reg_addr <= REG_SATURATION;
+            register_step = 1;
+          end
+          1: begin
+            if (reg_ack === 1'b1) begin
+              if (core_pulses == 0)
+                fail("a read is acknowledged in test mode without core pulses");
+              if (reg_rdata !== SATURATION_RESET)
+                fail($sformatf("the read of SATURATION in test mode gives %h", reg_rdata));
+              reg_req <= 1'b0;
+              register_step = 2;
+            end
+          end
+          2: begin
+            if (reg_ack === 1'b0) begin
+              register_step = 3;
+              register_done = k;
+            end
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (register_enabled && core_pulses > 0 && register_step != 3)
+      fail($sformatf("the read in test mode is not finished after %0d captures", CAPTURES));
+    $display("test mode, test_atspeed %b: %0d core pulses a capture, register side pulsed %b, read over in capture %0d",
+             atspeed, core_pulses, register_enabled, register_done);
+
+    switch_test_mode(1'b0);
+    test_atspeed = 1'b0;
+    capturing = 1'b0;
+    result_stall_percent = 0;
+
+    // handshake ends on the functional clocks
+    if (reg_req === 1'b1) begin
+      wait_register_ack(1'b1);
+      if (reg_rdata !== SATURATION_RESET)
+        fail($sformatf("the read of SATURATION after test mode gives %h", reg_rdata));
+      reg_req <= 1'b0;
+    end
+    wait_register_ack(1'b0);
+
+    // CYCLE counts capture pulses only
+    cycle_offset(offset_after);
+    if (offset_after < offset_before - 1 || offset_after > offset_before + 1)
+      fail($sformatf("CYCLE after test mode is %0d edges off its count, %0d before it", offset_after, offset_before));
+    quiesce();
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] status;
@@ -1335,6 +1573,11 @@ module ogm_tb;
     // a debug read sets its done bit, and the data registers hold the column
     check_column(127, 63);
     check_touched_columns(2);
+
+    // capture pulses in test mode, one and then two at speed
+    capture_test(1'b0);
+    capture_test(1'b1);
+    check_touched_columns(4);
   endtask
 
   task automatic bist_and_check(bit during_warp);
