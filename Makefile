@@ -112,8 +112,11 @@ top-final: slice-final-views
 # registers on the routed top, with arrivals from extraction (see its
 # header), and writes a globally routed database, on which the flow's own
 # detailed route runs in the flow variant eco. A second pass starts from that
-# route's extraction, and the flow's detailed route, fill, final report and
-# GDS then finish it.
+# route's extraction and is routed in detail the same way. A third pass
+# lists the shift-mode hold misses (flow/ogm_eco/shift_hold.tcl), then puts
+# hold buffers on them and moves the repeaters of detoured chains from the
+# partitions to the output ports (flow/ogm_eco/boundary_eco.tcl), and the
+# flow's detailed route, fill, final report and GDS finish it.
 
 TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
 TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
@@ -131,6 +134,13 @@ top-eco: top-final
 	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass1.log && \
 	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb ECO_PASS=2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_clock_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass2 && \
+	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass2.log && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	    OGM_SHIFT_SDC_FILE=$(CURDIR)/flow/sdc/ogm_shift.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/shift_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3_shift && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/boundary_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3 && \
 	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  $(UNCHANGED) record $(STAMPS)/top-eco $(TOP_ECO_INPUTS); \

@@ -45,6 +45,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set ::clock_tree_built 1
 source $::env(OGM_SDC_FILE)
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -55,16 +56,6 @@ set window 15.0
 set pass $::env(ECO_PASS)
 if { $pass ni {1 2} } {
   utl::error FLW 990 "ECO_PASS must be 1 or 2, not $pass"
-}
-
-proc eco_extract { round } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/6_0_eco_$round.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
 }
 
 # registers that a port reaches through logic alone, at D
@@ -211,17 +202,6 @@ proc eco_new_net { block name } {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   return $net
-}
-
-proc eco_global_route { } {
-  set arguments {}
-  foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-      lappend arguments $flag $::env($variable)
-    }
-  }
-  pin_access {*}$arguments
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$::pass.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 }
 
 # the delay buffers that an earlier pass put in front of a leaf, nearest first
@@ -394,24 +374,8 @@ dict for {point offset} $points {
 }
 
 # legalize the new buffers only, then route the design globally
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $new_insts $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-eco_global_route
+eco_legalize $new_insts
+eco_global_route $pass
 estimate_parasitics -global_routing
 eco_report [eco_port_leaves $registers] "pass $pass, estimated from the global routes"
 
