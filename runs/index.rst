@@ -26,6 +26,7 @@ ogm            ff047ca    routed, GDS     -71.5    -2,825    -25.0   0         9
 ogm            3a94866    routed, GDS     -33.8    -277      -25.6   0         9,334   2,327 (top own)  top_route.rst
 ogm            8d4d4ab    ECO, GDS        -25.8    -428      -17.1   0         9,334   2,337 (top own)  top_route.rst
 ogm            185e636    ECO, GDS        -8.1     -8        -4.8    0         9,334   2,333 (top own)  top_route.rst
+ogm            73069dc    ECO, GDS        +2.8     0         +1.2    0         9,334   2,333 (top own)  top_route.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -33,4 +34,4 @@ The top's only failing endpoint was the ``reg_rst_n`` crossing, fixed in the RTL
 The first synthesis and the choice of ``LANES`` are recorded in sizing.rst.
 Routed rows are sign-off's figures (extracted parasitics, every corner), with the cell area of standard cells only; (c) is the trial with 0.216 um M5 straps and no trim buffer, whose settings were not kept; (d) the first top's TNS is not in the sign-off report. The second top's figures are the flow's final report, since sign-off never read that layout.
 (e) the third top's TNS is not in the sign-off report; its setup figure is the shift mode's ``rst_n`` path. The top's DRC counts are of sign-off's sampled windows, and the fourth top's all lie on the partitions' SRAMs (runs/top_route.rst).
-The fifth and the ECO rows' TNS is that of the func SS setup item alone, as the sign-off report gives it. The ECO rows are the fifth layout after ``make top-eco`` (runs/top_route.rst); 185e636's setup figure is its only setup miss, an output budget.
+The fifth and the ECO rows' TNS is that of the func SS setup item alone, as the sign-off report gives it. The ECO rows are the fifth layout after ``make top-eco`` (runs/top_route.rst); 185e636's setup figure is its only setup miss, an output budget; 73069dc adds the third pass (shift hold and output repeaters).

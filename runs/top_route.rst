@@ -256,3 +256,38 @@ What the first run left:
 - ``scan_out[13]`` is driven from a partition's output pin, so no top clock leaf moves it; the second pass's setup repair did not mend it on the global routes' estimate.
 - Shift mode's hold at the odometry credit registers: the repair ran with the functional constraints and scan_en free, and shift mode's input budgets count from the mean of scan_clk's registers, which differs.
 
+
+Third ECO pass: shift hold and output repeaters
+===============================================
+
+The two-pass ECO layout (commit 185e636) left three endpoints: ``scan_out[5]`` 8.1 ps short of its output budget at SS, and two shift-mode hold misses (-4.8 ps at SS into an SI behind ``scan_in[10]``, -0.5 ps at FF into ``odom_word[4]``).
+``make top-eco`` now runs a third pass on the second pass's routed database in two sessions.
+
+- ``flow/ogm_eco/shift_hold.tcl`` extracts the routed database and times it under the shift constraints, with the budgets' reference registers picked after the extraction, as sign-off picks them. It lists every D or SI pin below 5 ps of hold at either corner: 1 at SS and 24 at FF, the worst -7.4 ps (``u_distrib/evidence_store[10][5]/SI``) and -1.6 ps (``odom_word[4]/D``) by the flow's extraction.
+- ``flow/ogm_eco/boundary_eco.tcl`` reads the same extraction under the functional constraints. It puts one BUFx2 in front of each listed pin whose functional setup slack is at least 40 ps (8 pins, three of them SI), and leaves the other 17 odometry port registers alone (24.2 to 39.2 ps of setup).
+  It then follows every output port back through its repeaters; where the chain starts at a partition's output pin, has less than 20 ps of setup and runs at least 1.2 times the length of the route along the spine and the channel nearest the port, its repeaters are spread evenly along that route. Two chains qualified: ``scan_out[5]`` from ``u_slice2`` (447 um against 316 um, -8.1 ps) and ``scan_out[13]`` from ``u_slice6`` (431 um against 316 um, +18.6 ps), whose repeaters had led east along the spine, back west and south through the next channel.
+- Only the 26 nets on the moved and new cells lose their wires. The flow's detailed route then took 22 minutes on eight threads, ended with no violation, and left the wires of 17,430 of the 17,528 routed nets exactly as they were (the others are the changed nets and repairs near them, a few clock nets among them).
+
+A first run of the same pass took every wire off, as the first two passes do (scratch variant, not committed). Every net was routed afresh, and sign-off's timing of that layout (``--only timing``) failed: setup -13.0 ps into ``u_xform/dx[15]`` (2.6 ps of slack before), 29 functional hold misses at FF down to -10.6 ps at ``odom_word[3]``, and 49 shift-mode hold misses at FF down to -22.4 ps. The pass's own changes touch none of those paths, so the fresh route, clock nets included, is the likely cause; it was not traced net by net. With the wires kept, the same changes gave the layout below.
+
+Sign-off of the three-pass ECO layout
+-------------------------------------
+
+``signoff run signoff/ogm.toml --record`` on the three-pass ECO layout (commit 73069dc, with the bench of commit 7af277e): SIGNOFF OPEN, 28 checks passed, and only drc open, on its 'tool:' row. The first run of it stopped at the slack check, which failed on the ``ogm:slack:*`` pending row because nothing failed under it any more; the row was removed and the run repeated whole.
+
+===============  ==========================================  ==========================================
+check            two-pass ECO layout (185e636)               three-pass ECO layout (73069dc)
+===============  ==========================================  ==========================================
+clocks           pass: 27.8 / 23.4 / 21.1 ps (SS / TT / FF)  pass: 27.9 / 23.6 / 21.3 ps; shift 29.0 ps
+setup            -8.1 ps into ``scan_out[5]`` (one           pass, +2.8 ps worst
+                 endpoint), the rest met
+hold             func met; shift -4.8 ps SS, -0.5 ps FF      pass, +1.2 ps worst, every mode and corner
+ir               1.357% (VSS) / 1.519% (VDD)                 the same
+drc              9,334 inside the SRAMs                      9,334 (9,226 M4.W.3, 108 M4.S.2), the same
+                                                             places
+mutants          83.3%                                       pass (27 of 30, 90.0%, with the capture
+                                                             tests of runs/bench.rst)
+===============  ==========================================  ==========================================
+
+Figures: 239.7 mW, 2,333.2 um2 of the top's own cells, 237,820 um of wire. The flow's final report on the same layout gave +2.8 ps setup and +3.2 ps hold.
+The margins are thin. Setup at SS has five endpoints within 5 ps (the worst at ``u_slice0``'s warp inputs, +2.8 ps), functional hold at FF has one (+3.2 ps), and the odometry port registers that the pass left without a hold buffer pass shift-mode hold at FF by 1.2 to 2.4 ps (sign-off's path reports).
