@@ -38,32 +38,36 @@ scan-shift-top   PASS on the fourth and fifth top layouts and on both ECO     th
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
-flat-timing      FAIL on the ECO layout (185e636, runs/top_route.rst): slow   on the fifth layout: a missing partition SPEF (cannot
-                 func setup -58.45 ps (39 endpoints, the warp origins and     read), clk at 500 ps (setup -580.74 ps), test_atspeed
-                 coefficients into the partitions' inputs), hold -31.63 ps;   without its set_max_delay (check_setup has 1 warnings)
-                 slow shift hold -48.87 ps; fast func hold -9.92 ps; fast
-                 shift hold -19.64 ps; through the partition boundary nets
-                 hold +15.2 to +18.4 ps. On the first ECO run (8d4d4ab):
-                 slow func setup -84.20 ps, hold -51.38 ps; slow shift hold
-                 -67.14 ps. On the fifth layout (3a94866): slow func setup
-                 -80.74 ps, hold -39.45 ps; slow shift hold -56.58 ps; fast
-                 func hold -34.92 ps; fast shift hold -44.69 ps
-ir-map           PASS on the ECO layout (185e636, and the same on 8d4d4ab)    a missing top database (cannot read), a limit of 0.01% (16
-                 with the logic's power measured by sign-off over the         rails above it), a missing list of the partition's measured
-                 workload's warp pass (9.75 mW a partition, 6.80 mW in the    power (cannot read), on 8d4d4ab
-                 top, each instance as listed), at 1.25 times, with 3.5 mW
-                 on each accessed macro and 0.1 mW on the others: every
-                 instance rail within 3.0%, worst u_slice7 VDD 1.666% at the
-                 top plus 0.502% of its own (2.168%); the partition's own
-                 drop 0.502% (VDD) and 0.561% (VSS) at the cells where sign-
-                 off's own analysis has its worst; the top's own cells
-                 1.061%. Before, with the plan's estimate of the logic's
-                 power (27.9 mW a partition, 14.5 mW in the top) spread by a
-                 static activity: FAIL, worst u_slice0 VSS 2.463% plus
-                 2.573% (5.036%)
+flat-timing      FAIL on the three-pass ECO layout (73069dc,                  on the fifth layout: a missing partition SPEF (cannot
+                 runs/top_route.rst): slow func setup -59.22 ps (35           read), clk at 500 ps (setup -580.74 ps), test_atspeed
+                 endpoints, the warp origins and coefficients into the        without its set_max_delay (check_setup has 1 warnings); on
+                 partitions' inputs), hold -27.20 ps; slow shift hold -36.05  the three-pass ECO layout, an SDC whose budgets name no
+                 ps; fast func hold -8.25 ps; fast shift hold -17.81 ps;      reference register (the reference report fails)
+                 through the partition boundary nets hold +15.3 to +18.7 ps.
+                 On the two-pass ECO layout (185e636): slow func setup
+                 -58.45 ps, hold -31.63 ps; slow shift hold -48.87 ps; fast
+                 func hold -9.92 ps; fast shift hold -19.64 ps. On the first
+                 ECO run (8d4d4ab): slow func setup -84.20 ps, hold -51.38
+                 ps; slow shift hold -67.14 ps. On the fifth layout
+                 (3a94866): slow func setup -80.74 ps, hold -39.45 ps; slow
+                 shift hold -56.58 ps; fast func hold -34.92 ps; fast shift
+                 hold -44.69 ps
+ir-map           PASS on the three-pass ECO layout (73069dc), with the same   a missing top database (cannot read), a limit of 0.01% (16
+                 figures as on 185e636 and 8d4d4ab, with the logic's power    rails above it), a missing list of the partition's measured
+                 measured by sign-off over the workload's warp pass (9.75 mW  power (cannot read), on 8d4d4ab
+                 a partition, 6.80 mW in the top, each instance as listed),
+                 at 1.25 times, with 3.5 mW on each accessed macro and 0.1
+                 mW on the others: every instance rail within 3.0%, worst
+                 u_slice7 VDD 1.666% at the top plus 0.502% of its own
+                 (2.168%); the partition's own drop 0.502% (VDD) and 0.561%
+                 (VSS) at the cells where sign-off's own analysis has its
+                 worst; the top's own cells 1.061%. Before, with the plan's
+                 estimate of the logic's power (27.9 mW a partition, 14.5 mW
+                 in the top) spread by a static activity: FAIL, worst
+                 u_slice0 VSS 2.463% plus 2.573% (5.036%)
 ===============  ===========================================================  ===========================================================
 
-The hold misses of the flat runs lie at the input port registers (``odom_valid`` into ``odom_credits[1]`` and ``odom_ready``, ``scan_in[11]``, ``rst_n``, ``result_ready``), the same paths that sign-off passes or misses by up to 17 ps. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers; that this difference in the reference explains the gap is likely but was not measured.
+The hold misses of the flat runs lie at the input port registers (``rst_n`` into ``core_reset_n``, ``result_ready``, ``scan_in[2]``, ``odom_valid`` into ``odom_credits[1]``), paths that sign-off passes. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers. The flat script now prints both means: at the slow corner in func mode the mean of all 19,404 clk registers is 823.6 ps and the mean of the top's 2,276 is 871.0 ps, the value that sign-off's clocks check gives, so the flat run's reference (a register in ``u_slice7``) is 47.4 ps earlier, which accounts for these misses; in shift mode the two means of scan_clk's registers are 930.4 ps and 975.2 ps (the rerun of ``make flat-timing`` on the three-pass ECO layout). The specification counts the budgets from the mean clock arrival at the registers; whether the partitions' registers belong in that mean is not settled by sign-off, which cannot see them through the views, and stays open.
 
 The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
 On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does.

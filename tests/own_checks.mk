@@ -202,7 +202,8 @@ flat-timing:
 	test $$slow$$fast = 00
 
 # a missing partition SPEF must fail on reading it, clk at 500 ps on setup,
-# and test_atspeed without its set_max_delay on check_setup
+# test_atspeed without its set_max_delay on check_setup, and budgets with no
+# reference register on the reference report
 flat-timing-bad:
 	rm -rf $(OWN_BUILD)/flat_timing-bad
 	mkdir -p $(OWN_BUILD)/flat_timing-bad
@@ -223,6 +224,14 @@ flat-timing-bad:
 	  $(call flat_timing,slow,$(FLAT_SLICE_SPEF_slow)) $(OWN_BUILD)/flat_timing-bad/unbounded \
 	  > $(OWN_BUILD)/flat_timing-bad/unbounded.log 2>&1
 	grep '^flat-timing: FAIL slow func, .*check_setup has 1 warnings' $(OWN_BUILD)/flat_timing-bad/unbounded.log
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' flow/sdc/ogm_func.sdc \
+	  > $(OWN_BUILD)/flat_timing-bad/ogm_func_unreferenced.sdc
+	! grep -q at_mean_arrival $(OWN_BUILD)/flat_timing-bad/ogm_func_unreferenced.sdc
+	! FLAT_MODES=func FUNC_SDC=$(OWN_BUILD)/flat_timing-bad/ogm_func_unreferenced.sdc \
+	  $(call flat_timing,slow,$(FLAT_SLICE_SPEF_slow)) $(OWN_BUILD)/flat_timing-bad/unreferenced \
+	  > $(OWN_BUILD)/flat_timing-bad/unreferenced.log 2>&1
+	grep '^flat-timing: FAIL slow func, the SDC picked no register for its port budgets$$' \
+	  $(OWN_BUILD)/flat_timing-bad/unreferenced.log
 
 # each partition instance's top-level drop plus the partition's own, at 1.25
 # times the warp-pass power; the logic's power comes from sign-off's power

@@ -217,6 +217,32 @@ if { !$estimate } {
   set_propagated_clock [all_clocks]
 }
 
+# port budget references
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival of every register in the session, which here includes the
+# partitions' own; sign-off, with the partitions as views, takes the top's
+# registers alone. Both means are printed for each reference.
+if { ![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0 } {
+  fail "the SDC picked no register for its port budgets"
+}
+foreach chosen [array names ::clock_arrival::chosen] {
+  lassign [split $chosen ,] clock reference
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top {}
+  dict for {pin corners} $pins {
+    if { ![string match u_slice* [get_full_name $pin]] } {
+      lappend top [lindex [dict values $corners] 0]
+    }
+  }
+  if { [llength $top] == 0 } {
+    fail "no top register on $clock to take a mean from"
+  }
+  set top_mean [expr { [tcl::mathop::+ {*}$top] / [llength $top] }]
+  puts [format "flat-timing %s %s budget reference %s on %s, mean of all %d registers %.1f ps, of the top's %d %.1f ps" \
+    $corner $mode $reference $clock [dict size $pins] [expr { [lindex [dict values $means] 0] * 1e12 }] \
+    [llength $top] [expr { $top_mean * 1e12 }]]
+}
+
 # unconstrained and unclocked
 set setup_check [captured { check_setup -verbose }]
 set channel [open $out/check_setup.txt w]
