@@ -30,11 +30,11 @@ check            result                                                       ba
 scan-shift       PASS on the partition: 2 chains of 1,067 and 1,066 flops,    a swapped SI (417 flops on no chain), an SE tied low (flush),
                  shift, one capture and shift again, no macro write while     64 SEs tied high (capture), a macro left enabled (no write
                  scan_en is high, on three seeds                              while shifting)
-scan-shift-top   PASS on the fourth and fifth top layouts and on both ECO     the capture enables crossed: only the domain check fails;
-                 layouts (8d4d4ab, 185e636) with the routed partitions: 16    the first run on the fourth layout failed to trace the
-                 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36        chains through the new scan_en gates at the partitions'
-                 lockup latches, 13 registers outside the chains, each        chain inputs, which the trace now passes
-                 capture enable clocking its own domain only
+scan-shift-top   PASS on the fourth and fifth top layouts and on every ECO    the capture enables crossed: only the domain check fails;
+                 layout (8d4d4ab, 185e636, 73069dc) with the routed           the first run on the fourth layout failed to trace the
+                 partitions: 16 chains of 1,211 to 1,214 flops, 19,388 scan   chains through the new scan_en gates at the partitions'
+                 flops, 36 lockup latches, 13 registers outside the chains,   chain inputs, which the trace now passes
+                 each capture enable clocking its own domain only
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
