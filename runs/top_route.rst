@@ -291,3 +291,10 @@ mutants          83.3%                                       pass (27 of 30, 90.
 
 Figures: 239.7 mW, 2,333.2 um2 of the top's own cells, 237,820 um of wire. The flow's final report on the same layout gave +2.8 ps setup and +3.2 ps hold.
 The margins are thin. Setup at SS has five endpoints within 5 ps (the worst at ``u_slice0``'s warp inputs, +2.8 ps), functional hold at FF has one (+3.2 ps), and the odometry port registers that the pass left without a hold buffer pass shift-mode hold at FF by 1.2 to 2.4 ps (sign-off's path reports).
+
+Repeatability of a clean build
+------------------------------
+
+``make signoff`` was started on commit 73069dc in a fresh clone with its own build folder, at the same eight threads. The partition's routed database and its views came out identical to the committed build's, byte for byte, and so did the top's placed database.
+The top's clock tree database differs: its log and its cells, their names, places and connections are the same, but eight ``register_delay_*`` buffers and one ``clock_repeater``, with their nets, hold other places in the database's order. From there the detailed route diverges (6,711 against 6,697 violations after its first iteration, 237,605 against 237,638 um of wire), and the flow's final report of the base layout gives -38.17 ps against -36.35 ps of setup.
+The three-pass ECO works on margins of a few picoseconds, so a clean build need not reproduce the committed layout's sign-off exactly. The cause of the order difference was not found. The committed base layout was built in another build folder (``build/ogm_next``, its logs say) and moved, and whether the flow scripts of that run equalled the commit's byte for byte, or the clock tree step orders its cells differently from run to run, was not checked. The clean build had not reached sign-off at the time of this record.
