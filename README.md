@@ -12,7 +12,7 @@ It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice
 The design is **not signed off**.
 Both levels are routed and streamed to GDS by `make`, and `signoff run` has run whole at both.
 The partition is signed off: SIGNOFF PASS on the layout rebuilt from commit 1dbb68e (runs/slice_route.rst).
-The top is the fifth layout (commit 3a94866) after a scripted three-pass ECO on its routed database (`make top-eco`, commit 73069dc): two passes move the port registers' clock leaves, and a third puts hold buffers on the shift-mode misses and moves the repeaters of two detoured output chains, with only the changed nets routed again. Its sign-off gives SIGNOFF OPEN: 28 checks pass, setup and hold among them at every corner and mode, and only DRC (a fault of the command, below) stands in signoff/pending (runs/top_route.rst). The project's flat timing of both levels fails (below).
+The top is the fifth layout (commit 3a94866) after a scripted three-pass ECO on its routed database (`make top-eco`, commit 73069dc): two passes move the port registers' clock leaves, and a third puts hold buffers on the shift-mode misses and moves the repeaters of two detoured output chains, with only the changed nets routed again. Its sign-off gives SIGNOFF OPEN: 28 checks pass, setup and hold among them at every corner and mode, and only DRC (a fault of the command, below) stands in signoff/pending (runs/top_route.rst). Those timing figures rest on partition views that carry no OCV derate, and the project's flat timing of both levels fails (below).
 
 ## Targets and results
 
