@@ -297,4 +297,4 @@ Repeatability of a clean build
 
 ``make signoff`` was started on commit 73069dc in a fresh clone with its own build folder, at the same eight threads. The partition's routed database and its views came out identical to the committed build's, byte for byte, and so did the top's placed database.
 The top's clock tree database differs: its log and its cells, their names, places and connections are the same, but eight ``register_delay_*`` buffers and one ``clock_repeater``, with their nets, hold other places in the database's order. From there the detailed route diverges (6,711 against 6,697 violations after its first iteration, 237,605 against 237,638 um of wire), and the flow's final report of the base layout gives -38.17 ps against -36.35 ps of setup.
-The three-pass ECO works on margins of a few picoseconds, so a clean build need not reproduce the committed layout's sign-off exactly. The cause of the order difference was not found. The committed base layout was built in another build folder (``build/ogm_next``, its logs say) and moved, and whether the flow scripts of that run equalled the commit's byte for byte, or the clock tree step orders its cells differently from run to run, was not checked. The clean build had not reached sign-off at the time of this record.
+The three-pass ECO works on margins of a few picoseconds, so a clean build need not reproduce the committed layout's sign-off exactly. The cause of the order difference was not found. The committed base layout was built in another build folder (``build/ogm_next``, its logs say) and moved, and whether the flow scripts of that run equalled the commit's byte for byte, or the clock tree step orders its cells differently from run to run, was not checked. The clean build's three-pass ECO then made the same changes (the same two chains, hold buffers on the same pins but ``odom_word[8]``, which had 40.0 ps of setup and was left alone) and took 80 minutes. Its flow report gives -0.88 ps of setup and +3.29 ps of hold, and sign-off's timing of it (``--only timing``, scratch configuration) fails setup at SS by 0.9 ps at two endpoints (``u_xform/warp_cos[12]`` into ``u_slice0/warp_cos[8]``), with hold at +1.2 ps and the clocks check passing. So ``make signoff`` from a clean checkout would not yet pass slack, although the committed layout does; the rest of that clean run had not ended at the time of this record.

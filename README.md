@@ -37,7 +37,7 @@ Figures of paths that touch the SRAMs are estimates, because the SRAM ships a ty
 
 Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record (doc/design_review.rst); the RTL of both levels; the reference model and the self-checking bench, whose eleven runs pass at both levels, with the mutant bars met at both (the top's draw 27 of 30, 90.0%, runs/bench.rst); constraints for both levels and modes; the partition's floorplan, power grid, two scan chains, clock tree, routing, GDS, abstract and timing views (one corner per session), signed off; the top's floorplan, power grid from the bumps, sixteen scan chains with lockup latches (19,388 scan flops, 36 latches), clock tree balanced against the partitions' insertion delay, routing and GDS, and a scripted ECO on the routed top that brings its port registers within 27.9 ps of the mean and closes its setup and hold; the early constraint check at both levels; the project's own checks for four-state reset, Vt mix and query latency, and the summed IR map of every instance at 1.25 times the warp-pass power, which passes with the logic's power measured by sign-off's workload run (it failed on the plan's earlier estimate of that power, runs/own_checks.rst).
 
-Open: flat timing of both levels, which fails at the partitions' warp inputs by 59.2 ps where sign-off, timing the partitions by their views, meets setup. The partition's views carry nominal constraints without the OCV derate of the partition's own paths (about 24 ps on the worst pin) and scalar input constraints that cannot see the 214 ps transitions at those pins (about 40 ps), so sign-off at the top is optimistic at the partition inputs; timed against views with the derate added (a scratch copy), the top misses setup by 24.3 ps there (runs/own_checks.rst). Flat timing also misses hold at input port registers by up to 36.1 ps, because its port budgets count from the mean clock arrival of every register of the design, which at SS lies 47.4 ps before the mean of the top's own registers that sign-off uses; whether the partitions' registers belong in that mean is open. `make signoff` from a clean checkout has not yet been run to its end.
+Open: flat timing of both levels, which fails at the partitions' warp inputs by 59.2 ps where sign-off, timing the partitions by their views, meets setup. The partition's views carry nominal constraints without the OCV derate of the partition's own paths (about 24 ps on the worst pin) and scalar input constraints that cannot see the 214 ps transitions at those pins (about 40 ps), so sign-off at the top is optimistic at the partition inputs; timed against views with the derate added (a scratch copy), the top misses setup by 24.3 ps there (runs/own_checks.rst). Flat timing also misses hold at input port registers by up to 36.1 ps, because its port budgets count from the mean clock arrival of every register of the design, which at SS lies 47.4 ps before the mean of the top's own registers that sign-off uses; whether the partitions' registers belong in that mean is open. `make signoff` from a clean checkout has not yet been run to its end; in a clean build of the same commit the top's detailed route came out slightly different, and sign-off's timing of its ECO layout misses setup by 0.9 ps at two partition inputs (runs/top_route.rst).
 The scan shift simulation passes through the top's 16 chains and the partitions' on the fourth and fifth layouts and every ECO layout, and on the partition alone, as does the BIST simulation with a stuck bit in each buffer (runs/own_checks.rst).
 
 The RTL is frozen at commit ce3e384 (doc/plan.rst, RTL freeze); the two later changes, each for a failing check, are listed there.
