@@ -75,28 +75,33 @@ slice-views: slice-place
 # routed partition views
 # The abstract and the timing views of the routed partition, each corner in
 # a session of its own and from an SDC without a driving cell on the clock.
+# The views' script lies outside the partition's inputs, so that a change to
+# it writes the views and the top again but not the partition.
 
 SLICE_FINAL_VIEWS = build/ogm_slice/views
 SLICE_RUN = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ogm_slice/config.mk run
 
+SLICE_VIEW_INPUTS = $(SLICE_INPUTS) flow/ogm_slice_views
+
 slice-final-views: slice-final
-	@if $(UNCHANGED) check $(STAMPS)/slice-final-views $(SLICE_INPUTS) && [ -f $(SLICE_FINAL_VIEWS)/ogm_slice_typical.lib ]; then \
+	@if $(UNCHANGED) check $(STAMPS)/slice-final-views $(SLICE_VIEW_INPUTS) && [ -f $(SLICE_FINAL_VIEWS)/ogm_slice_typical.lib ]; then \
 	  echo "slice-final-views: inputs unchanged"; \
 	else \
 	  rm -rf $(SLICE_FINAL_VIEWS) && \
 	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/abstract.tcl RUN_LOG_NAME_STEM=7_abstract && \
-	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_slow VIEW_CORNER=slow && \
-	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_fast VIEW_CORNER=fast && \
-	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice/views.tcl RUN_LOG_NAME_STEM=7_view_typical VIEW_CORNER=typical && \
-	  for view in ogm_slice.lef ogm_slice_slow.lib ogm_slice_fast.lib ogm_slice_typical.lib; do \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice_views/views.tcl RUN_LOG_NAME_STEM=7_view_slow VIEW_CORNER=slow && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice_views/views.tcl RUN_LOG_NAME_STEM=7_view_fast VIEW_CORNER=fast && \
+	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice_views/views.tcl RUN_LOG_NAME_STEM=7_view_typical VIEW_CORNER=typical && \
+	  for view in ogm_slice.lef ogm_slice_slow.lib ogm_slice_fast.lib ogm_slice_typical.lib \
+	             ogm_slice_slow_ocv.lib ogm_slice_fast_ocv.lib ogm_slice_typical_ocv.lib; do \
 	    test -s $(SLICE_FINAL_VIEWS)/$$view || { echo "slice-final-views: no $$view"; exit 1; }; \
 	  done && \
-	  $(UNCHANGED) record $(STAMPS)/slice-final-views $(SLICE_INPUTS); \
+	  $(UNCHANGED) record $(STAMPS)/slice-final-views $(SLICE_VIEW_INPUTS); \
 	fi
 
 # top on the routed partition views
 
-TOP_INPUTS = $(SLICE_INPUTS) flow/ogm flow/sdc
+TOP_INPUTS = $(SLICE_VIEW_INPUTS) flow/ogm flow/sdc
 
 top-final: slice-final-views
 	@if $(UNCHANGED) check $(STAMPS)/top-final $(TOP_INPUTS) && [ -f $(TOP_RESULTS)/6_final.gds ]; then \
@@ -208,7 +213,7 @@ check-floorplan-bad: slice-place
 
 # continuous integration
 
-own: fourstate fourstate-bad query-latency query-latency-bad vt-mix vt-mix-bad
+own: fourstate fourstate-bad query-latency query-latency-bad vt-mix vt-mix-bad view-patch view-patch-bad
 
 vt-mix vt-mix-bad: slice-place
 

@@ -253,3 +253,33 @@ ir-map-bad:
 	! SLICE_INSTANCE_POWER=$(OWN_BUILD)/ir_map-bad/missing.tsv $(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map-bad/power \
 	  > $(OWN_BUILD)/ir_map-bad/power.log 2>&1
 	grep '^ir-map: FAIL power of .*, cannot read .*/missing.tsv$$' $(OWN_BUILD)/ir_map-bad/power.log
+
+# partition view correction (flow/ogm_slice_views/patch_view.tcl)
+# A three-input model with its required times; expected.lib is the script's
+# output on them, whose values were checked by hand against the rules in the
+# script's header (setup -100 + 1070 - 1030 = -60 on b, and so on).
+VIEW_PATCH_CASE = tests/cases/view_patch
+view_patch = VIEW_PATCH_MODEL=$(1) VIEW_PATCH_TABLE=$(2) VIEW_PATCH_OUT=$(3) openroad -no_init -exit tests/view_patch.tcl
+
+.PHONY: view-patch view-patch-bad
+
+view-patch:
+	rm -rf $(OWN_BUILD)/view-patch
+	mkdir -p $(OWN_BUILD)/view-patch
+	$(call view_patch,$(VIEW_PATCH_CASE)/model.lib,$(VIEW_PATCH_CASE)/requireds.tsv,$(OWN_BUILD)/view-patch/view.lib)
+	diff $(VIEW_PATCH_CASE)/expected.lib $(OWN_BUILD)/view-patch/view.lib
+
+# a model whose setup constraint on a[0] is 1 ps off its required time, and a
+# table without one of b's rows, must each stop the correction
+view-patch-bad:
+	rm -rf $(OWN_BUILD)/view-patch-bad
+	mkdir -p $(OWN_BUILD)/view-patch-bad
+	sed 's/values("-65.00000")/values("-64.00000")/' $(VIEW_PATCH_CASE)/model.lib > $(OWN_BUILD)/view-patch-bad/model.lib
+	! cmp -s $(VIEW_PATCH_CASE)/model.lib $(OWN_BUILD)/view-patch-bad/model.lib
+	! $(call view_patch,$(OWN_BUILD)/view-patch-bad/model.lib,$(VIEW_PATCH_CASE)/requireds.tsv,$(OWN_BUILD)/view-patch-bad/view.lib) \
+	  > $(OWN_BUILD)/view-patch-bad/model.log 2>&1
+	grep '^view-patch: FAIL FLW-964 the model.s setup constraints' $(OWN_BUILD)/view-patch-bad/model.log
+	grep -v '^b	rise	max' $(VIEW_PATCH_CASE)/requireds.tsv > $(OWN_BUILD)/view-patch-bad/requireds.tsv
+	! $(call view_patch,$(VIEW_PATCH_CASE)/model.lib,$(OWN_BUILD)/view-patch-bad/requireds.tsv,$(OWN_BUILD)/view-patch-bad/view.lib) \
+	  > $(OWN_BUILD)/view-patch-bad/table.log 2>&1
+	grep '^view-patch: FAIL FLW-961 the model has a setup constraint on b (rise)' $(OWN_BUILD)/view-patch-bad/table.log

@@ -95,7 +95,7 @@ export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/pre_final_report.tcl
 export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/post_final_report.tcl
 
 # views
-# abstract.tcl and views.tcl are run on the final database, the timing views
+# abstract.tcl and ../ogm_slice_views/views.tcl are run on the final database, the timing views
 # one corner a session (VIEW_CORNER slow, fast or typical).
 export SLICE_VIEWS_DIR = $(WORK_HOME)/views
 export SLICE_VIEWS_SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_slice_views.sdc
