@@ -162,7 +162,7 @@ top-sources: top-eco
 # Every step runs, so that one miss does not hide the next, and the target
 # fails if any of them failed.
 
-SIGNOFF_STEPS = signoff-slice signoff-top scan-shift scan-shift-bad bist-stuck bist-stuck-bad \
+SIGNOFF_STEPS = signoff-slice signoff-top scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad bist-stuck bist-stuck-bad \
                 flat-timing flat-timing-bad ir-map ir-map-bad fourstate fourstate-bad \
                 vt-mix vt-mix-bad query-latency query-latency-bad
 

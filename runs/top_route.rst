@@ -297,4 +297,55 @@ Repeatability of a clean build
 
 ``make signoff`` was started on commit 73069dc in a fresh clone with its own build folder, at the same eight threads. The partition's routed database and its views came out identical to the committed build's, byte for byte, and so did the top's placed database.
 The top's clock tree database differs: its log and its cells, their names, places and connections are the same, but eight ``register_delay_*`` buffers and one ``clock_repeater``, with their nets, hold other places in the database's order. From there the detailed route diverges (6,711 against 6,697 violations after its first iteration, 237,605 against 237,638 um of wire), and the flow's final report of the base layout gives -38.17 ps against -36.35 ps of setup.
-The three-pass ECO works on margins of a few picoseconds, so a clean build need not reproduce the committed layout's sign-off exactly. The cause of the order difference was not found. The committed base layout was built in another build folder (``build/ogm_next``, its logs say) and moved, and whether the flow scripts of that run equalled the commit's byte for byte, or the clock tree step orders its cells differently from run to run, was not checked. The clean build's three-pass ECO then made the same changes (the same two chains, hold buffers on the same pins but ``odom_word[8]``, which had 40.0 ps of setup and was left alone) and took 80 minutes. Its flow report gives -0.88 ps of setup and +3.29 ps of hold, and sign-off's timing of it (``--only timing``, scratch configuration) fails setup at SS by 0.9 ps at two endpoints (``u_xform/warp_cos[12]`` into ``u_slice0/warp_cos[8]``), with hold at +1.2 ps and the clocks check passing. So ``make signoff`` from a clean checkout would not yet pass slack, although the committed layout does; the rest of that clean run had not ended at the time of this record.
+The three-pass ECO works on margins of a few picoseconds, so a clean build need not reproduce the committed layout's sign-off exactly. The cause of the order difference was not found. The committed base layout was built in another build folder (``build/ogm_next``, its logs say) and moved, and whether the flow scripts of that run equalled the commit's byte for byte, or the clock tree step orders its cells differently from run to run, was not checked. The clean build's three-pass ECO then made the same changes (the same two chains, hold buffers on the same pins but ``odom_word[8]``, which had 40.0 ps of setup and was left alone) and took 80 minutes. Its flow report gives -0.88 ps of setup and +3.29 ps of hold, and sign-off's timing of it (``--only timing``, scratch configuration) fails setup at SS by 0.9 ps at two endpoints (``u_xform/warp_cos[12]`` into ``u_slice0/warp_cos[8]``), with hold at +1.2 ps and the clocks check passing. So ``make signoff`` from a clean checkout would not yet pass slack, although the committed layout does. That run's end is recorded below.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+The same clean build was carried on to the end of ``make signoff``, at commit d3fb12d (whose flow, constraints and RTL equal 73069dc's; the later commits change records only), eight threads. Its stamps let the second session resume at the partition's sign-off, after the partition, the top, the three-pass ECO and the bump feed points had been built in the first (the feed points came out identical to the committed ``signoff/ogm.sources.toml``). Both levels have their GDS from it: ``build/ogm_slice/results/asap7/ogm_slice/base/6_final.gds`` and ``build/ogm/results/asap7/ogm/eco/6_final.gds``.
+
+=======================  ==========================================================================
+step                     result
+=======================  ==========================================================================
+signoff-slice            SIGNOFF PASS, 27 checks passed: setup +41.5 ps, hold +17.8 ps, port skew
+                         41.5 ps, IR 0.448%, 29.1 mW, DRC 0, mutants 96.7%
+signoff-top              SIGNOFF FAIL, 27 checks passed; slack failed (setup -0.88 ps at func SS,
+                         ``u_xform/warp_cos[12]`` into ``u_slice0/warp_cos[8]``, 2 of 5,794
+                         endpoints, 1.4 ps in all; hold +1.2 ps); drc open on its 'tool:' row
+                         (9,334 markers, the same as before); IR 1.519%, 239.7 mW, port skew
+                         31.6 ps, 224,077 cells over both levels
+scan-shift, bist-stuck   PASS, and each fails on its bad inputs
+flat-timing              FAIL: slow func setup -61.11 ps (35 endpoints) and hold -25.18 ps; slow
+                         shift hold -36.65 ps; fast func hold -8.36 ps; fast shift hold -17.60 ps;
+                         the bad inputs fail as they should
+=======================  ==========================================================================
+
+A first ``make signoff`` on this clone had stopped in the partition's sign-off at the end of a session; the second session resumed it from its stamps, so the partition, the top and the ECO were built once. The build took 3 h 17 min (partition from 05:19 to 06:26, top to 07:13, ECO to 08:36) and the sign-off steps 2 h 15 min.
+The step list of ``make signoff`` left out the top's scan shift (``scan-shift-top`` and its bad input), which had been run by hand on the working build's layouts; it was run on the clean build's netlists afterwards (below) and the step list now holds it.
+
+The flow's ``make signoff`` thus reproduces both levels' GDS and a whole sign-off from committed files, and the top's result differs from the working build's by the few picoseconds the ECO leaves. The slack miss stands in signoff/pending with both figures.
+
+Partition views with OCV and input edges
+----------------------------------------
+
+Commit be90dbd moves the views' script to ``flow/ogm_slice_views`` (outside the partition's inputs, so that a change to it writes the views and the top again but not the partition) and has it write each corner's view twice: ``ogm_slice_CORNER.lib`` is ``write_timing_model``'s, byte for byte the view of before, and ``ogm_slice_CORNER_ocv.lib`` carries the correction that the flat timing record called for (runs/own_checks.rst).
+In the same session the script takes each input's required time, per edge, for setup and hold, without the SDC's derates, with them, and with them at a 60 ps edge on the input's loads (``set_assigned_transition``); the required time is the port's arrival plus its setup slack (minus its hold slack), so it does not move with the input delays' reference register. ``flow/ogm_slice_views/patch_view.tcl`` then raises each setup constraint by what the derates and the 60 ps edge cost, each hold constraint by what the derates cost at the driving cell's edge, and gives the inputs a max_transition of 60 ps.
+Before it writes anything it checks that the model and the session agree: every input's nominal required time and its constraint must add up to one amount (the period less the setup uncertainty, or the hold uncertainty) within 0.05 ps. They did, for all 302 setup and 302 hold constraints at each corner. ``make view-patch`` runs the script on a three-input case with values checked by hand, and ``make view-patch-bad`` sees it stop on a model whose constraint is 1 ps off and on a table without one of its rows (both in CI's ``own``).
+
+=========  ==============================  ==============================
+corner     setup raised by (mean, range)   hold raised by (mean, range)
+=========  ==============================  ==============================
+slow       43.4 ps (39.2 to 93.3)          26.7 ps (17.9 to 32.6)
+typical    35.0 ps (31.4 to 72.0)          19.3 ps (13.5 to 23.5)
+fast       27.7 ps (24.6 to 58.5)          15.1 ps (10.9 to 18.4)
+=========  ==============================  ==============================
+
+A scratch probe of the partition alone (slow corner) gave the edge's share: the input ``warp_cos[8]`` loses 11 ps of setup at a 40 ps edge, 22 ps at 80 ps and 43 ps at 200 ps against the driving cell's 12 ps, because it enters through six hold buffers (208 ps of the partition's input path).
+Timed against the slow ``_ocv`` view (scratch session, the flow's extraction of the working build's three-pass ECO layout, func SS), the top misses setup by 41.3 ps at ``u_slice0/warp_cos[8]`` where sign-off's timing on the plain view gives +2.8 ps; the misses start at ``u_xform``'s registers (worst -41.3 ps; the 5th percentile of its 196 register outputs -2.7 ps), the next unit, ``u_distrib``, keeps +1.6 ps, and the routed top drives those pins at up to 175 ps.
+
+A top built on the ``_ocv`` views (scratch worktree, ``make top-final`` with the views read by the flow) did not finish:
+
+- After the clock tree step's repair it stood at -104.9 ps setup and -1,906.7 ps TNS (the working build's same step: -31.4 ps and -161.5 ps), with 2,493 hold buffers (2,509 there). The setup repair had taken out 250 buffers, and the warp inputs of ``u_slice0`` and ``u_slice4`` were left at up to 348 ps of transition against their 60 ps limit.
+- The global route step's repair inserted 101 buffers on 77 nets for transitions and brought setup to -78.0 ps (``odom_credits[1]``, a port register that the ECO's clock pass moves), and then the final incremental global route ran for 1 h 40 min in FastRoute's maze routing (a debugger's stack sample) until it was stopped; the working build's took 5 s. Its cause was not found.
+
+So the top's flow and sign-off still read the plain views, and both stay optimistic at the partition inputs by the amounts above; the ``_ocv`` views are written for the next step. A measurement from the same probes points at the largest lever: ``u_xform``'s registers are clocked at 950 ps (SS, late), 79 ps after the mean of the top's registers (871 ps), because the top's tree is balanced to the partition pins plus the view's largest insertion (397 ps), while the partition's own registers' mean is 361 ps after its pin (sign-off's partition record) and its smallest insertion 318 ps. Clocking ``u_xform`` earlier needs room on its own inputs first: the 32 ``dx``/``dy`` registers have 3.8 to 63 ps of setup, all from one ``u_distrib`` register.
