@@ -121,11 +121,18 @@ top-final: slice-final-views
 # lists the shift-mode hold misses (flow/ogm_eco/shift_hold.tcl), then puts
 # hold buffers on them and moves the repeaters of detoured chains from the
 # partitions to the output ports (flow/ogm_eco/boundary_eco.tcl), and the
-# flow's detailed route, fill, final report and GDS finish it.
+# flow routes it in detail. A fourth pass repairs setup and hold against the
+# partition views with OCV and writes its changes down
+# (flow/ogm_eco/input_setup.tcl); a second session makes them on the routed
+# database (flow/ogm_eco/input_setup_apply.tcl), and the flow's detailed
+# route, fill, final report and GDS finish it.
 
 TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
 TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
 TOP_ECO_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(SLICE_FINAL_VIEWS) FLOW_VARIANT=eco
+# pass 4 decides its changes on the partition views with OCV, under the plain
+# views' names
+TOP_ECO_OCV_VIEWS = build/ogm/ocv_views
 
 top-eco: top-final
 	@if $(UNCHANGED) check $(STAMPS)/top-eco $(TOP_ECO_INPUTS) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
@@ -146,6 +153,18 @@ top-eco: top-final
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/shift_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3_shift && \
 	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/boundary_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3 && \
+	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass3.log && \
+	  rm -rf $(TOP_ECO_OCV_VIEWS) && mkdir -p $(TOP_ECO_OCV_VIEWS) && \
+	  cp $(SLICE_FINAL_VIEWS)/ogm_slice.lef $(TOP_ECO_OCV_VIEWS)/ && \
+	  for corner in slow fast typical; do \
+	    cp $(SLICE_FINAL_VIEWS)/ogm_slice_$${corner}_ocv.lib $(TOP_ECO_OCV_VIEWS)/ogm_slice_$$corner.lib || exit 1; \
+	  done && \
+	  $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(TOP_ECO_OCV_VIEWS) FLOW_VARIANT=eco \
+	    ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4 && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup_apply.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4_apply && \
 	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  $(UNCHANGED) record $(STAMPS)/top-eco $(TOP_ECO_INPUTS); \
