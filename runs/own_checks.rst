@@ -38,11 +38,15 @@ scan-shift-top   PASS on the fourth and fifth top layouts and on every ECO    th
 bist-stuck       PASS: 5,120 access cycles, at most four macros a cycle,      the good run expected with a stuck bit, a stuck run
                  no fail on good macros, fail on a stuck bit in buffer 0      expected without one
                  (after 440 cycles) and in buffer 1 (after 3,722)
-flat-timing      FAIL on the three-pass ECO layout (73069dc,                  on the fifth layout: a missing partition SPEF (cannot
-                 runs/top_route.rst): slow func setup -59.22 ps (35           read), clk at 500 ps (setup -580.74 ps), test_atspeed
-                 endpoints, the warp origins and coefficients into the        without its set_max_delay (check_setup has 1 warnings); on
-                 partitions' inputs), hold -27.20 ps; slow shift hold -36.05  the three-pass ECO layout, an SDC whose budgets name no
-                 ps; fast func hold -8.25 ps; fast shift hold -17.81 ps;      reference register (the reference report fails)
+flat-timing      FAIL on the four-pass ECO layout (10ea276,                   on the fifth layout: a missing partition SPEF (cannot
+                 runs/top_route.rst): slow func setup -24.62 ps (13           read), clk at 500 ps (setup -580.74 ps), test_atspeed
+                 endpoints at the partitions' warp inputs), hold -27.05 ps;   without its set_max_delay (check_setup has 1 warnings); on
+                 slow shift hold -35.94 ps; fast func hold -8.46 ps; fast     the three-pass ECO layout, an SDC whose budgets name no
+                 shift hold -17.14 ps. On the three-pass ECO layout           reference register (the reference report fails)
+                 (73069dc): slow func setup -59.22 ps (35
+                 endpoints, the warp origins and coefficients into the
+                 partitions' inputs), hold -27.20 ps; slow shift hold -36.05
+                 ps; fast func hold -8.25 ps; fast shift hold -17.81 ps;
                  through the partition boundary nets hold +15.3 to +18.7 ps.
                  On the two-pass ECO layout (185e636): slow func setup
                  -58.45 ps, hold -31.63 ps; slow shift hold -48.87 ps; fast
@@ -72,7 +76,7 @@ The hold misses of the flat runs lie at the input port registers (``rst_n`` into
 The sessions on the fourth layout stopped after check_setup, in the slack section, and timed out after 60 minutes without a verdict. The script then reported the paths through every partition pin with ``report_checks -through``. It now takes the worst slack at the leaf pin that drives each partition boundary net (at its loads where a top port drives it), which can only be lower than the boundary's own figure, and reports the one path through the worst of them; the four sessions on the fifth layout took about seven minutes in all.
 On the fifth layout the worst setup path runs from ``u_xform/warp_cos[12]`` through six repeaters into ``u_slice4/cos_q[8]``, whose input in the partition has six hold buffers (about 200 ps at SS). Sign-off, which times the same top against the partition's timing view, had its worst setup path elsewhere at -33.8 ps (runs/top_route.rst), so the view gives this path at least 47 ps more than the flat netlist does.
 On the first ECO run (8d4d4ab) the worst path (``u_xform/warp_origin_y[22]`` into ``u_slice0/origin_y[22]``, -84.2 ps, and -58.45 ps on the committed ECO layout) reaches the partition's pin with a transition of 214 ps, and the first of the six hold buffers behind the pin takes 72 ps where the others take about 30. The partition's slow view gives that pin a setup constraint of -145 ps (rise) and -130 ps (fall) against its clock pin as a scalar, with no index on the input's transition, so it cannot see a slow input. A scratch sta session on the partition's routed database and SPEF with the views' SDC (not committed) then timed the same pin alone. With the BUFx2 drive that the views assume, the pin reaches the register's D in 198.4 ps (the first hold buffer 28.8 ps) against a capture clock of 322.3 ps inside the partition, both with the 5% derate, which makes a setup constraint of -106.1 ps (fall). The view says -129.9 ps, and the same sums without the derate give -132.5 ps, so the view was written from nominal delays and leaves out the OCV derate of the partition's own paths, about 24 ps here. A second scratch session confirmed it: write_timing_model on the same database gave the same constraints, to the last digit, with the views' SDC and with every derate set to 1.0. The view's setup and hold constraints at an input pin would each need about 5% of the pin's internal data delay plus 5% of its capture clock latency added, which the flow does not yet do. A third scratch session timed the partition alone with and without the derates, from an input delay of 0 at every input: the worst setup slack behind each of the 151 inputs drops by 27.5 ps on average with the derate (26.5 ps at ``warp_origin_y[22]``, 88.2 ps at ``scan_en``), and the worst hold slack by 26.3 ps (at most 31.4 ps). With those amounts added to the slow view's setup and hold constraints (a scratch copy) and the three-pass ECO layout timed at SS in func mode with sign-off's SPEF, the top's worst setup becomes -24.3 ps (``u_slice0/warp_cos[8]``), TNS -234.6 ps, all at the partitions' warp inputs. That is the gap that views with the derate would show at sign-off, before the input transitions' share. The rest of the 64 ps gap, about 40 ps, comes with the input transition. The flat run's first stage behind the pin takes 72 ps at 214 ps of transition, where the views' drive gives 28.8 ps.
-Sign-off at the top, which times these pins against the views, is therefore optimistic at the partition inputs by the derate of the partition's own paths and by the input transition, and the flat run is the check that sees it. The fix needs views that carry the derate (write_timing_model in this OpenROAD writes nominal constraints) or a margin for it at the top, and shorter transitions at the partition pins; neither is in the flow yet.
+Sign-off at the top, which times these pins against the views, is therefore optimistic at the partition inputs by the derate of the partition's own paths and by the input transition, and the flat run is the check that sees it. The fix needs views that carry the derate (write_timing_model in this OpenROAD writes nominal constraints) or a margin for it at the top, and shorter transitions at the partition pins; neither is in the flow yet. Since then (commit be90dbd) the views' script also writes views with the derate and a 60 ps input edge in their input constraints, and the fourth ECO pass (10ea276) repairs the top against them, which brought the flat run's slow func setup from -59.22 to -24.62 ps; the transitions at the partition pins are not yet repaired (runs/top_route.rst).
 
 A probe of the IR map's partition part on the same partition database (scratch runs, not committed) found why the earlier map failed: its worst own drop, 18.0 mV on VSS, lay on a row segment at the east edge near (171.6, 19.4) um, where sign-off's own drop analysis of the partition has 0.66 mV. The layer and via resistances in the map's session were the same as sign-off's, and feeding the partition from points where the top's M7 straps cross its M6 pins gave 19.4 mV, so neither explained it. The power did: the static activity put 84.6 mW on the partition's logic, which the map then scaled to the plan's 27.9 mW, and spread it unlike the workload. With each instance's power from sign-off's workload run (build/signoff/ogm_slice/power/instances.tsv), the worst own drop moved to the cells where sign-off has its worst, at 0.502% and 0.561%. The map now takes those measured powers by default (``IR_POWER=measured``); ``IR_POWER=static`` repeats the earlier map.
 

@@ -3,19 +3,19 @@ ogm,bench_integrate_cycles,1024
 ogm,bench_warp_cycles,1024
 ogm,bench_warp_end_ns,5883.5
 ogm,bench_warp_start_ns,4860.5
-ogm,cell_area_um2,2333.24
+ogm,cell_area_um2,2334.04
 ogm,core_area_um2,193755
 ogm,die_area_um2,198149
 ogm,excepted_endpoints,400
 ogm,exceptions,21
-ogm,hold_slack_ns,0.001196
+ogm,hold_slack_ns,0.001103
 ogm,max_delays_ns,1
 ogm,period_ns,1
-ogm,power_mw,239.698
-ogm,setup_slack_ns,0.002792
+ogm,power_mw,239.7
+ogm,setup_slack_ns,0.004153
 ogm,synth_cells,12994
 ogm,timed_endpoints,11740
-ogm,wire_length_um,237821
+ogm,wire_length_um,237912
 ogm_slice,bench_integrate_cycles,1024
 ogm_slice,bench_warp_cycles,1024
 ogm_slice,bench_warp_end_ns,5883.5

@@ -315,15 +315,19 @@ signoff-top              SIGNOFF FAIL, 27 checks passed; slack failed (setup -0.
                          (9,334 markers, the same as before); IR 1.519%, 239.7 mW, port skew
                          31.6 ps, 224,077 cells over both levels
 scan-shift, bist-stuck   PASS, and each fails on its bad inputs
+ir-map                   PASS: worst 2.168% (``u_slice7`` VDD) at 1.25 times the warp pass; bad
+                         inputs fail
+fourstate, vt-mix,       PASS (SLVT 27.66% of the placed partition's cells; 6 cycles), and each
+query-latency            fails on its bad input
 flat-timing              FAIL: slow func setup -61.11 ps (35 endpoints) and hold -25.18 ps; slow
                          shift hold -36.65 ps; fast func hold -8.36 ps; fast shift hold -17.60 ps;
                          the bad inputs fail as they should
 =======================  ==========================================================================
 
 A first ``make signoff`` on this clone had stopped in the partition's sign-off at the end of a session; the second session resumed it from its stamps, so the partition, the top and the ECO were built once. The build took 3 h 17 min (partition from 05:19 to 06:26, top to 07:13, ECO to 08:36) and the sign-off steps 2 h 15 min.
-The step list of ``make signoff`` left out the top's scan shift (``scan-shift-top`` and its bad input), which had been run by hand on the working build's layouts; it was run on the clean build's netlists afterwards (below) and the step list now holds it.
+The step list of ``make signoff`` left out the top's scan shift (``scan-shift-top`` and its bad input), which had been run by hand on the working build's layouts. It was run on the clean build's netlists afterwards (``make scan-shift-top scan-shift-top-bad`` in the same clone): PASS through the 16 chains (1,211 to 1,214 flops each, 19,388 scan flops, 36 lockup latches), and the bad input fails check (e) alone, as it should. The step list now holds both (commit 071d0a7).
 
-The flow's ``make signoff`` thus reproduces both levels' GDS and a whole sign-off from committed files, and the top's result differs from the working build's by the few picoseconds the ECO leaves. The slack miss stands in signoff/pending with both figures.
+The flow's ``make signoff`` thus reproduces both levels' GDS and a whole sign-off from committed files, and the top's result differs from the working build's by the few picoseconds the ECO leaves. The slack miss stood in signoff/pending with both figures until the fourth ECO pass (below), on whose layout sign-off's setup passes; a clean ``make signoff`` of the four-pass flow has not been run.
 
 Partition views with OCV and input edges
 ----------------------------------------
@@ -349,3 +353,21 @@ A top built on the ``_ocv`` views (scratch worktree, ``make top-final`` with the
 - The global route step's repair inserted 101 buffers on 77 nets for transitions and brought setup to -78.0 ps (``odom_credits[1]``, a port register that the ECO's clock pass moves), and then the final incremental global route ran for 1 h 40 min in FastRoute's maze routing (a debugger's stack sample) until it was stopped; the working build's took 5 s. Its cause was not found.
 
 So the top's flow and sign-off still read the plain views, and both stay optimistic at the partition inputs by the amounts above; the ``_ocv`` views are written for the next step. A measurement from the same probes points at the largest lever: ``u_xform``'s registers are clocked at 950 ps (SS, late), 79 ps after the mean of the top's registers (871 ps), because the top's tree is balanced to the partition pins plus the view's largest insertion (397 ps), while the partition's own registers' mean is 361 ps after its pin (sign-off's partition record) and its smallest insertion 318 ps. Clocking ``u_xform`` earlier needs room on its own inputs first: the 32 ``dx``/``dy`` registers have 3.8 to 63 ps of setup, all from one ``u_distrib`` register.
+
+Fourth ECO pass: setup against the views with OCV
+-------------------------------------------------
+
+Commit 10ea276 adds a fourth pass to ``make top-eco`` after the third pass's detailed route. ``flow/ogm_eco/input_setup.tcl`` reads the partition views with OCV (the ``_ocv`` views under the plain names, in ``build/ogm/ocv_views``), times the routed database from its extraction, and runs the resizer's setup repair (5 ps margin, no pin swaps, no buffer removal) and then its hold repair against them. It writes its changes down; ``flow/ogm_eco/input_setup_apply.tcl`` makes them on the untouched routed database of pass 3 in a session of its own with the plain views, takes the wires off the changed nets only, and routes globally, as pass 3 does; the flow's detailed route, fill, final report and GDS follow.
+
+On the working build's three-pass layout (scratch flow variant with the same scripts, whose code equals the committed one's; only the first script's header comment was rewritten after the run; moved into the eco variant and its stamp recorded):
+
+- The first session found 33 endpoints below 0 at the slow corner, all partition inputs, the worst -41.3 ps (``u_slice0/warp_cos[8]``), and reached +5.2 ps by its own estimate with 7 buffers and 30 cells resized (6 up, 24 to a faster threshold voltage); the hold repair found no violation. 77 nets were routed again; the flow's detailed route ended with no violation.
+- The flow's final report: +16.5 ps setup, +2.2 ps hold.
+- Sign-off's timing on the plain views (``--only timing``, scratch configuration naming the layout): PASS, setup +4.2 ps, hold +1.1 ps, clocks and electrical pass.
+- Sign-off's timing on the views with OCV (the same, with ``-D slice_views`` naming the ``_ocv`` views): slack FAIL, setup -10.2 ps at func SS (``u_xform/warp_cos[13]`` into ``u_slice0/warp_cos[13]``, 2 of 5,794 endpoints, 20.2 ps in all), hold +1.1 ps; electrical FAIL, because 804 partition input pins at SS (665 at TT, 539 at FF) exceed the views' 60 ps max_transition, the worst 243 ps (``u_slice1/upd_delta[0]``). The pass does not repair transitions, so those inputs' setup is still counted at a 60 ps edge that the layout does not give.
+- Flat timing (the project's own check on the flow's final files): slow func setup -24.62 ps (13 endpoints; -59.2 ps before), slow func hold -27.05 ps, slow shift hold -35.94 ps, fast func hold -8.46 ps, fast shift hold -17.14 ps. The hold misses are the input port registers' (runs/own_checks.rst) and did not change.
+
+Three earlier forms of the pass were tried and dropped (scratch):
+
+- The resizer's repair in a session whose global router held no routes stopped with a segmentation fault in the router's callback on the first cell swap, twice (once with the parasitics source set to placement). The same swap made by hand in a session that had read the same files did not stop, so the router's callback is set up by the repair itself; this was not traced further.
+- With every net routed globally in the session first, the repair ran, but the detailed route of the result stopped with checkConnectivity errors on 146 nets after reporting 3,136 nets whose guides miss pins, nets that no change had touched; with the changed nets routed in a fresh session it was the same (3,151). The earlier passes' notes report the same kind of stop. Writing the changes down and making them on the untouched database routed clean.
