@@ -365,6 +365,7 @@ On the working build's three-pass layout (scratch flow variant with the same scr
 - The flow's final report: +16.5 ps setup, +2.2 ps hold.
 - Sign-off's timing on the plain views (``--only timing``, scratch configuration naming the layout): PASS, setup +4.2 ps, hold +1.1 ps, clocks and electrical pass.
 - Sign-off's timing on the views with OCV (the same, with ``-D slice_views`` naming the ``_ocv`` views): slack FAIL, setup -10.2 ps at func SS (``u_xform/warp_cos[13]`` into ``u_slice0/warp_cos[13]``, 2 of 5,794 endpoints, 20.2 ps in all), hold +1.1 ps; electrical FAIL, because 804 partition input pins at SS (665 at TT, 539 at FF) exceed the views' 60 ps max_transition, the worst 243 ps (``u_slice1/upd_delta[0]``). The pass does not repair transitions, so those inputs' setup is still counted at a 60 ps edge that the layout does not give.
+- The project's scan shift through the top's 16 chains (``make scan-shift-top``, both capture enables) and the summed IR map (``make ir-map``, worst 2.168% at ``u_slice7`` VDD) pass on the four-pass layout.
 - Flat timing (the project's own check on the flow's final files): slow func setup -24.62 ps (13 endpoints; -59.2 ps before), slow func hold -27.05 ps, slow shift hold -35.94 ps, fast func hold -8.46 ps, fast shift hold -17.14 ps. The hold misses are the input port registers' (runs/own_checks.rst) and did not change.
 
 Three earlier forms of the pass were tried and dropped (scratch):
