@@ -93,7 +93,8 @@ slice-final-views: slice-final
 	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice_views/views.tcl RUN_LOG_NAME_STEM=7_view_fast VIEW_CORNER=fast && \
 	  $(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/ogm_slice_views/views.tcl RUN_LOG_NAME_STEM=7_view_typical VIEW_CORNER=typical && \
 	  for view in ogm_slice.lef ogm_slice_slow.lib ogm_slice_fast.lib ogm_slice_typical.lib \
-	             ogm_slice_slow_ocv.lib ogm_slice_fast_ocv.lib ogm_slice_typical_ocv.lib; do \
+	             ogm_slice_slow_ocv.lib ogm_slice_fast_ocv.lib ogm_slice_typical_ocv.lib \
+	             ogm_slice_slow_clock.tsv ogm_slice_fast_clock.tsv ogm_slice_typical_clock.tsv; do \
 	    test -s $(SLICE_FINAL_VIEWS)/$$view || { echo "slice-final-views: no $$view"; exit 1; }; \
 	  done && \
 	  $(UNCHANGED) record $(STAMPS)/slice-final-views $(SLICE_VIEW_INPUTS); \

@@ -269,8 +269,9 @@ view-patch:
 	$(call view_patch,$(VIEW_PATCH_CASE)/model.lib,$(VIEW_PATCH_CASE)/requireds.tsv,$(OWN_BUILD)/view-patch/view.lib)
 	diff $(VIEW_PATCH_CASE)/expected.lib $(OWN_BUILD)/view-patch/view.lib
 
-# a model whose setup constraint on a[0] is 1 ps off its required time, and a
-# table without one of b's rows, must each stop the correction
+# a model whose setup constraint on a[0] is 1 ps off its required time, a
+# table without one of b's rows and a table without its list of input edges
+# must each stop the correction
 view-patch-bad:
 	rm -rf $(OWN_BUILD)/view-patch-bad
 	mkdir -p $(OWN_BUILD)/view-patch-bad
@@ -283,3 +284,7 @@ view-patch-bad:
 	! $(call view_patch,$(VIEW_PATCH_CASE)/model.lib,$(OWN_BUILD)/view-patch-bad/requireds.tsv,$(OWN_BUILD)/view-patch-bad/view.lib) \
 	  > $(OWN_BUILD)/view-patch-bad/table.log 2>&1
 	grep '^view-patch: FAIL FLW-961 the model has a setup constraint on b (rise)' $(OWN_BUILD)/view-patch-bad/table.log
+	grep -v '^# input edges' $(VIEW_PATCH_CASE)/requireds.tsv > $(OWN_BUILD)/view-patch-bad/edges.tsv
+	! $(call view_patch,$(VIEW_PATCH_CASE)/model.lib,$(OWN_BUILD)/view-patch-bad/edges.tsv,$(OWN_BUILD)/view-patch-bad/view.lib) \
+	  > $(OWN_BUILD)/view-patch-bad/edges.log 2>&1
+	grep '^view-patch: FAIL FLW-970 .*: a row before the list of input edges' $(OWN_BUILD)/view-patch-bad/edges.log

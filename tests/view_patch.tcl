@@ -1,7 +1,7 @@
 # Runs patch_view (flow/ogm_slice_views/patch_view.tcl) on a small case:
-# VIEW_PATCH_MODEL, VIEW_PATCH_TABLE, VIEW_PATCH_OUT, transition 60 ps.
+# VIEW_PATCH_MODEL, VIEW_PATCH_TABLE, VIEW_PATCH_OUT.
 source [file join [file dirname [info script]] .. flow ogm_slice_views patch_view.tcl]
-if { [catch { patch_view $env(VIEW_PATCH_MODEL) $env(VIEW_PATCH_TABLE) 60.0 $env(VIEW_PATCH_OUT) } summary] } {
+if { [catch { patch_view $env(VIEW_PATCH_MODEL) $env(VIEW_PATCH_TABLE) $env(VIEW_PATCH_OUT) } summary] } {
   puts "view-patch: FAIL $summary"
   exit 1
 }

@@ -1,12 +1,15 @@
-# patch_view MODEL TABLE TRANSITION VIEW
+# patch_view MODEL TABLE VIEW
 # Writes VIEW, the timing model MODEL (write_timing_model's Liberty) with
 # each input's setup and hold constraints corrected by the required times in
-# TABLE, and with max_transition TRANSITION (ps) on each input of TABLE.
-# TABLE holds, for each input, edge (rise, fall) and side (max, min), the
-# required time in ps without derates, with them, and with them at an edge of
-# TRANSITION at the input's loads (views.tcl writes it):
-#   setup: constraint + nominal max - derated_slow_edge max
+# TABLE, and its setup constraints tabled by the edge at the input. TABLE
+# holds, for each input, edge (rise, fall) and side (max, min), the required
+# time in ps without derates, with them, and with them at each of the input
+# edges that its header lists (views.tcl writes it):
+#   setup: constraint + nominal max - derated max at each edge, a table over
+#          constrained_pin_transition
 #   hold:  constraint + derated min - nominal min
+# Each input's max_transition is the largest edge, so that no top reads the
+# table beyond its end.
 # The model must be the table's: each input's nominal required time and its
 # constraint add up to one amount, the period less the setup uncertainty for
 # setup, and the hold uncertainty for hold; anything else stops with an
@@ -14,34 +17,49 @@
 # Plain Tcl, so that tests/own_checks.mk can run it on small cases.
 # Returns the summary lines.
 
-proc patch_view { model table transition view } {
+proc patch_view { model table view } {
   # required times
   set nominal {}
   set derated {}
   set slow_edge {}
+  set transitions {}
   set channel [open $table]
   set rows [split [read $channel] \n]
   close $channel
   foreach row $rows {
+    if { [regexp {^# input edges in ps:(.*)$} $row -> listed] } {
+      set transitions [regexp -all -inline {\S+} $listed]
+      foreach transition $transitions {
+        if { ![string is double -strict $transition] || $transition <= 0 } {
+          error "FLW-970 $table: not an input edge: $transition"
+        }
+      }
+      if { [llength $transitions] < 2 || [lsort -real -unique $transitions] ne $transitions } {
+        error "FLW-970 $table: the input edges must rise, at least two of them: $listed"
+      }
+    }
     if { $row eq "" || [string index $row 0] eq "#" } {
       continue
     }
-    set fields [split $row \t]
-    if { [llength $fields] != 6 } {
-      error "FLW-970 $table: a row without six fields: $row"
+    if { [llength $transitions] == 0 } {
+      error "FLW-970 $table: a row before the list of input edges: $row"
     }
-    lassign $fields name edge side time derated_time slow_time
+    set fields [split $row \t]
+    if { [llength $fields] != 5 + [llength $transitions] } {
+      error "FLW-970 $table: a row without [expr { 5 + [llength $transitions] }] fields: $row"
+    }
+    set slow_times [lassign $fields name edge side time derated_time]
     if { $edge ni {rise fall} || $side ni {max min} } {
       error "FLW-970 $table: no such edge or side: $row"
     }
-    foreach value [list $time $derated_time $slow_time] {
+    foreach value [list $time $derated_time {*}$slow_times] {
       if { ![string is double -strict $value] } {
         error "FLW-970 $table: not a number: $row"
       }
     }
     dict set nominal $name $edge,$side $time
     dict set derated $name $edge,$side $derated_time
-    dict set slow_edge $name $edge,$side $slow_time
+    dict set slow_edge $name $edge,$side $slow_times
   }
   if { [dict size $nominal] == 0 } {
     error "FLW-970 $table has no required times"
@@ -115,17 +133,23 @@ proc patch_view { model table transition view } {
 
   # corrected constraints
   set corrected {}
-  set added {setup {} hold {}}
+  set added {hold {}}
   dict for {name values} $constraints {
     dict for {key value} $values {
       lassign [split $key ,] check edge
       if { $check eq "setup" } {
-        set delta [expr { [dict get $nominal $name $edge,max] - [dict get $slow_edge $name $edge,max] }]
+        set row {}
+        foreach slow_time [dict get $slow_edge $name $edge,max] {
+          set delta [expr { [dict get $nominal $name $edge,max] - $slow_time }]
+          lappend row [format %.5f [expr { $value + $delta }]]
+          dict lappend added $check,[llength $row] $delta
+        }
+        dict set corrected $name $key [join $row ", "]
       } else {
         set delta [expr { [dict get $derated $name $edge,min] - [dict get $nominal $name $edge,min] }]
+        dict set corrected $name $key [format %.5f [expr { $value + $delta }]]
+        dict lappend added $check $delta
       }
-      dict set corrected $name $key [expr { $value + $delta }]
-      dict lappend added $check $delta
     }
   }
 
@@ -135,7 +159,15 @@ proc patch_view { model table transition view } {
   set check ""
   set patched 0
   set limited {}
+  set template ""
   foreach line $lines {
+    if { $template eq "" && [regexp {^(\s*)(lu_table_template|type|cell)\s*\(} $line -> indent] } {
+      set template ogm_input_edge
+      lappend result "${indent}lu_table_template($template) \{"
+      lappend result "${indent}  variable_1 : constrained_pin_transition;"
+      lappend result "${indent}  index_1(\"[join [lmap transition $transitions { format %.5f $transition }] {, }]\");"
+      lappend result "${indent}\}"
+    }
     if { [regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] } {
       set check ""
     } elseif { [regexp {^\s*bus\(} $line] } {
@@ -144,10 +176,16 @@ proc patch_view { model table transition view } {
     } elseif { [regexp {^\s*timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check] } {
     } elseif { [regexp {^\s*timing_type\s*:} $line] } {
       set check ""
-    } elseif { $check ne "" && [regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge] } {
+    } elseif { $check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)(.*)$} $line -> indent edge rest] } {
       set pending $check,$edge
+      if { $check eq "setup" } {
+        if { $template eq "" } {
+          error "FLW-965 $model: a constraint before the library's templates"
+        }
+        set line "$indent${edge}_constraint($template)$rest"
+      }
     } elseif { $check ne "" && [info exists pending] && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value] } {
-      set line [format {%svalues("%.5f");} $indent [dict get $corrected $pin $pending]]
+      set line [format {%svalues("%s");} $indent [dict get $corrected $pin $pending]]
       unset pending
       incr patched
     }
@@ -156,7 +194,7 @@ proc patch_view { model table transition view } {
       if { $pin in $limited } {
         error "FLW-965 $model: $pin gives its direction twice"
       }
-      lappend result [format {%smax_transition : %.1f;} $indent $transition]
+      lappend result [format {%smax_transition : %.1f;} $indent [lindex $transitions end]]
       lappend limited $pin
     }
   }
@@ -172,12 +210,16 @@ proc patch_view { model table transition view } {
   close $channel
 
   set summary {}
-  foreach check {setup hold} {
-    set values [dict get $added $check]
-    lappend summary [format "%s of %d input constraints raised by %.1f ps on average, %.1f ps at most, %.1f at least" \
-      $check [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
+  foreach transition $transitions {
+    set values [dict get $added setup,[expr { [lsearch -exact $transitions $transition] + 1 }]]
+    lappend summary [format "setup of %d input constraints at a %s ps edge raised by %.1f ps on average, %.1f ps at most, %.1f at least" \
+      [llength $values] $transition [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
       [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
   }
-  lappend summary [format "max_transition %.1f ps on %d inputs" $transition [llength $limited]]
+  set values [dict get $added hold]
+  lappend summary [format "hold of %d input constraints raised by %.1f ps on average, %.1f ps at most, %.1f at least" \
+    [llength $values] [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] \
+    [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
+  lappend summary [format "max_transition %.1f ps on %d inputs" [lindex $transitions end] [llength $limited]]
   return $summary
 }
