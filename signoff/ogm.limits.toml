@@ -97,3 +97,7 @@ max = 2048
 [[goal]]
 figure = "bench_integrate_cycles"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 199500

@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x64 = 0.68
 from_ns = "warp_start_ns"
 to_ns = "warp_end_ns"
+
+[[goal]]
+figure = "die_area_um2"
+max = 19800
