@@ -131,9 +131,6 @@ top-final: slice-final-views
 TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
 TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
 TOP_ECO_FLOW = $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(SLICE_FINAL_VIEWS) FLOW_VARIANT=eco
-# pass 4 decides its changes on the partition views with OCV, under the plain
-# views' names
-TOP_ECO_OCV_VIEWS = build/ogm/ocv_views
 
 top-eco: top-final
 	@if $(UNCHANGED) check $(STAMPS)/top-eco $(TOP_ECO_INPUTS) && [ -f $(TOP_ECO_RESULTS)/6_final.gds ]; then \
@@ -156,13 +153,7 @@ top-eco: top-final
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/boundary_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3 && \
 	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass3.log && \
-	  rm -rf $(TOP_ECO_OCV_VIEWS) && mkdir -p $(TOP_ECO_OCV_VIEWS) && \
-	  cp $(SLICE_FINAL_VIEWS)/ogm_slice.lef $(TOP_ECO_OCV_VIEWS)/ && \
-	  for corner in slow fast typical; do \
-	    cp $(SLICE_FINAL_VIEWS)/ogm_slice_$${corner}_ocv.lib $(TOP_ECO_OCV_VIEWS)/ogm_slice_$$corner.lib || exit 1; \
-	  done && \
-	  $(TOP_FLOW) SLICE_VIEWS=$(CURDIR)/$(TOP_ECO_OCV_VIEWS) FLOW_VARIANT=eco \
-	    ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4 && \
 	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup_apply.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4_apply && \
@@ -219,8 +210,8 @@ early-slice: slice-place
 
 early-top: slice-views
 	rm -rf $(EARLY_HOME)/logs $(EARLY_HOME)/objects $(EARLY_HOME)/reports $(EARLY_HOME)/results
-	$(TOP_FLOW) WORK_HOME=$(CURDIR)/$(EARLY_HOME) SLICE_VIEWS=$(CURDIR)/$(PLACED_VIEWS) synth
-	signoff run signoff/ogm.toml -D slice_views=$(PLACED_VIEWS) --early $(EARLY_HOME)/results/asap7/ogm/base/1_2_yosys.v \
+	$(TOP_FLOW) WORK_HOME=$(CURDIR)/$(EARLY_HOME) SLICE_VIEWS=$(CURDIR)/$(PLACED_VIEWS) SLICE_VIEW_SUFFIX= synth
+	signoff run signoff/ogm.toml -D slice_views=$(PLACED_VIEWS) -D slice_view_suffix= --early $(EARLY_HOME)/results/asap7/ogm/base/1_2_yosys.v \
 	  --out build/signoff/ogm.early
 
 # floorplan and scan targets

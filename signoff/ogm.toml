@@ -4,6 +4,10 @@ patience = 4
 
 [vars]
 slice_views = "build/ogm_slice/views"
+# The views with the partition's OCV derate and its input setup tabled by the
+# edge at the pin. The placed partition's views, which the early checks read,
+# have none, and their runs set this empty.
+slice_view_suffix = "_ocv"
 
 # the scan clock controllers' capture enables are clocked by scan_clk in
 # every mode, so func times them too
@@ -20,7 +24,7 @@ name = "fakeram_256x64"
 name = "ogm_slice"
 lef = "$slice_views/ogm_slice.lef"
 gds = "build/ogm_slice/results/asap7/ogm_slice/base/6_final.gds"
-lib = { slow = "$slice_views/ogm_slice_slow.lib", typical = "$slice_views/ogm_slice_typical.lib", fast = "$slice_views/ogm_slice_fast.lib" }
+lib = { slow = "$slice_views/ogm_slice_slow$slice_view_suffix.lib", typical = "$slice_views/ogm_slice_typical$slice_view_suffix.lib", fast = "$slice_views/ogm_slice_fast$slice_view_suffix.lib" }
 
 [[mode]]
 name = "func"

@@ -8,20 +8,23 @@ export COMMON_FLOW_DIR = $(PROJECT_ROOT)/flow/common
 export WORK_HOME ?= $(PROJECT_ROOT)/build/ogm
 
 # partition views
-# generate_abstract writes the abstract and timing views of ogm_slice from
-# the partition's database, one corner per session, and abstract_bands.tcl
-# then reopens the partition's M6 bands in the abstract.
+# The timing views with the partition's OCV derate and its input setup tabled
+# by the edge at the pin (flow/ogm_slice_views/views.tcl), so that repair and
+# the clock tree see what flat timing sees.
+# The placed partition's views for the early checks have no such view, and
+# SLICE_VIEW_SUFFIX is empty there.
 export SLICE_VIEWS ?= $(WORK_HOME)/slice/results/asap7/ogm_slice/base
+export SLICE_VIEW_SUFFIX ?= _ocv
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ogm_slice.lef
-export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ogm_slice_slow.lib
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ogm_slice_slow$(SLICE_VIEW_SUFFIX).lib
 export SLICE_GDS ?= $(PROJECT_ROOT)/build/ogm_slice/results/asap7/ogm_slice/base/6_final.gds
 export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # corners
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_slow$(SLICE_VIEW_SUFFIX).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ogm_slice_fast$(SLICE_VIEW_SUFFIX).lib
 export LAYER_PARASITICS_FILE = $(OGM_FLOW_DIR)/layer_rc.tcl
 
 # sources

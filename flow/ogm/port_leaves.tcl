@@ -90,13 +90,16 @@ foreach leaf [$block getInsts] {
   }
   $input disconnect
   $input connect [[[$parent getInst] findITerm A] getNet]
-  lappend parents [$parent getInst]
+  dict set parents [[$parent getInst] getName] 1
   incr lifted
   incr port_leaf_registers $ports
 }
 
 # a parent left without loads goes
-foreach parent [lsort -unique $parents] {
+# By name: the order of the handles follows the session's memory, and the
+# order of deletion sets the order of the cells that repair adds later.
+foreach name [lsort [dict keys $parents]] {
+  set parent [$block findInst $name]
   set output [[$parent findITerm Y] getNet]
   if { [llength [$output getITerms]] == 1 } {
     odb::dbInst_destroy $parent

@@ -84,13 +84,18 @@ detailed_placement
 # the partitions' own registers follow their pins by about 0.4 ns. The same
 # number of delay buffers is taken out of every delay chain that feeds only
 # top registers, which keeps the builder's balance between them, until their
-# mean arrival at the slow corner is the pins' mean arrival plus the
-# insertion delay.
-set view [open $::env(SLICE_VIEWS)/ogm_slice_slow.lib]
-set text [read $view]
-close $view
-if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion] } {
-  utl::error FLW 980 "no max_clock_tree_path in the partition's slow view"
+# mean arrival at the slow corner is the pins' mean arrival plus the mean
+# arrival at the partitions' registers. The view's max_clock_tree_path, the
+# target of earlier runs, is the partition's latest register, 36 ps after
+# that mean at the slow corner.
+set insertion ""
+set channel [open $::env(SLICE_VIEWS)/ogm_slice_slow_clock.tsv]
+foreach line [split [read $channel] \n] {
+  regexp {^mean\t([0-9.]+)$} $line -> insertion
+}
+close $channel
+if { $insertion eq "" } {
+  utl::error FLW 980 "no mean register arrival in the partition's slow clock table"
 }
 set insertion [expr { $insertion * 1e-12 }]
 
@@ -212,6 +217,7 @@ top_free_scan_enable
 repair_design_helper
 repair_timing_helper
 source $::env(OGM_FLOW_DIR)/partition_drivers.tcl
+source $::env(OGM_FLOW_DIR)/port_repeaters.tcl
 detailed_placement
 check_placement -verbose
 global_connect

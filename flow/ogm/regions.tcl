@@ -48,6 +48,16 @@ proc module_instances { module } {
   return $insts
 }
 
+# Instances are sorted by name, never by their handles, whose order follows
+# the session's memory and would change from run to run.
+proc by_name { insts } {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc instances_of { names } {
   set insts {}
   foreach name $names {
@@ -79,7 +89,7 @@ proc port_registers { patterns } {
       }
     }
   }
-  return [lsort -unique $insts]
+  return [by_name $insts]
 }
 
 # region sized to its cells
@@ -109,7 +119,7 @@ proc make_region { name insts box grow } {
 # placement groups
 # The register port's synchronizers and the test access go to the south
 # edge, wherever their module sits in the hierarchy.
-set south [lsort -unique [instances_of {ogm_reg_cdc ogm_test ogm_sync}]]
+set south [by_name [instances_of {ogm_reg_cdc ogm_test ogm_sync}]]
 set west [port_registers {stereo_*}]
 set east [port_registers {odom_* path_* result_*}]
 set assigned [dict create]
@@ -117,7 +127,7 @@ foreach inst [concat $south $east] {
   dict set assigned $inst 1
 }
 set centre {}
-foreach inst [lsort -unique [instances_of {ogm_distrib ogm_xform ogm_path ogm_reduce ogm_regs}]] {
+foreach inst [by_name [instances_of {ogm_distrib ogm_xform ogm_path ogm_reduce ogm_regs}]] {
   if { ![dict exists $assigned $inst] } {
     lappend centre $inst
   }

@@ -36,72 +36,8 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set block [ord::get_db_block]
 set moved {}
 
-# centres of the free spans between the partitions' outlines
-proc eco_gaps { spans low high } {
-  set gaps {}
-  set cursor $low
-  foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
-    lassign $span start end
-    if { $start > $cursor } {
-      lappend gaps [expr { ($cursor + $start) / 2 }]
-    }
-    set cursor [expr { max($cursor, $end) }]
-  }
-  if { $high > $cursor } {
-    lappend gaps [expr { ($cursor + $high) / 2 }]
-  }
-  return $gaps
-}
-
-proc eco_nearest { values target } {
-  set best [lindex $values 0]
-  foreach value $values {
-    if { abs($value - $target) < abs($best - $target) } {
-      set best $value
-    }
-  }
-  return $best
-}
-
-proc eco_centre { box } {
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc eco_length { points } {
-  set length 0
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    set length [expr { $length + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
-  }
-  return $length
-}
-
-# the point at a distance along a path of horizontal and vertical segments
-proc eco_along { points distance } {
-  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-    lassign $a ax ay
-    lassign $b bx by
-    set step [expr { abs($bx - $ax) + abs($by - $ay) }]
-    if { $distance <= $step && $step > 0 } {
-      set f [expr { double($distance) / $step }]
-      return [list [expr { round($ax + $f * ($bx - $ax)) }] [expr { round($ay + $f * ($by - $ay)) }]]
-    }
-    set distance [expr { $distance - $step }]
-  }
-  return [lindex $points end]
-}
-
-set columns {}
-set rows {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "ogm_slice" } {
-    set box [$inst getBBox]
-    lappend columns [list [$box xMin] [$box xMax]]
-    lappend rows [list [$box yMin] [$box yMax]]
-  }
-}
-set die [$block getDieArea]
-set channels [eco_gaps $columns [$die xMin] [$die xMax]]
-set spines [eco_gaps $rows [$die yMin] [$die yMax]]
+source $::env(OGM_FLOW_DIR)/channels.tcl
+set lines [channel_lines $block]
 
 # output repeater chains
 set slack_limit 20.0
@@ -110,51 +46,32 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] != "OUTPUT" } {
     continue
   }
-  set chain {}
-  set driver [[$bterm getNet] getFirstOutput]
-  while { $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    set chain [linsert $chain 0 [$driver getInst]]
-    set net [[[$driver getInst] findITerm A] getNet]
-    if { [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0 } {
-      set driver NULL
-      break
-    }
-    set driver [$net getFirstOutput]
-  }
-  if { $driver == "NULL" || [[[$driver getInst] getMaster] getName] ne "ogm_slice" || [llength $chain] < 2 } {
+  set found [channel_output_chain $bterm]
+  if { $found == {} || [llength [lindex $found 1]] < 2 } {
     continue
   }
+  lassign $found driver chain
   set port [$bterm getName]
   set slack [get_property [get_ports $port] slack_max]
-  lassign [eco_centre [$driver getBBox]] px py
-  lassign [eco_centre [$bterm getBBox]] qx qy
-  set now [list [list $px $py]]
+  set now [list [channel_centre [$driver getBBox]]]
   foreach inst $chain {
-    lappend now [eco_centre [$inst getBBox]]
+    lappend now [channel_centre [$inst getBBox]]
   }
-  lappend now [list $qx $qy]
-  set spine [eco_nearest $spines $py]
-  set edge [eco_nearest $spines $qy]
-  set best {}
-  foreach channel $channels {
-    set route [list [list $px $py] [list $px $spine] [list $channel $spine] [list $channel $edge] [list $qx $edge] [list $qx $qy]]
-    if { $best == {} || [eco_length $route] < [eco_length $best] } {
-      set best $route
-    }
-  }
-  set ratio [expr { double([eco_length $now]) / [eco_length $best] }]
+  lappend now [channel_centre [$bterm getBBox]]
+  set best [channel_route $lines [channel_centre [$driver getBBox]] [channel_centre [$bterm getBBox]]]
+  set ratio [expr { double([channel_length $now]) / [channel_length $best] }]
   puts [format "ogm boundary eco: %s from %s, %d repeaters, slack %.1f ps, %.0f um against %.0f um" \
     $port [[$driver getInst] getName] [llength $chain] $slack \
-    [expr { [eco_length $now] / 1000.0 }] [expr { [eco_length $best] / 1000.0 }]]
+    [expr { [channel_length $now] / 1000.0 }] [expr { [channel_length $best] / 1000.0 }]]
   if { $slack >= $slack_limit || $ratio < $detour_limit } {
     continue
   }
   # the port's own buffer stays at the port
   set count [llength $chain]
-  set length [eco_length $best]
+  set length [channel_length $best]
   for { set i 0 } { $i < $count - 1 } { incr i } {
     set inst [lindex $chain $i]
-    lassign [eco_along $best [expr { ($i + 1) * $length / $count }]] x y
+    lassign [channel_along $best [expr { ($i + 1) * $length / $count }]] x y
     set master [$inst getMaster]
     $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
     $inst setPlacementStatus PLACED

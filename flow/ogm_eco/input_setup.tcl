@@ -1,17 +1,12 @@
-# ECO pass 4, first session: setup at the partition inputs against the
-# views with OCV
+# ECO pass 4, first session: setup and hold against the extracted routes
 #
-# Sign-off times the partitions by write_timing_model's views, which leave
-# the partition's own OCV derate and the edge at its inputs out; timed
-# against the views with both (ogm_slice_CORNER_ocv.lib, see
-# flow/ogm_slice_views/views.tcl) the three-pass layout misses setup by up to
-# 41 ps at the partitions' warp inputs. This session reads those views
-# (SLICE_VIEWS names a folder that holds them under the plain names), times
-# the routed database from its extraction, and lets the resizer repair setup,
-# then hold, against them. It writes its changes down, and
-# input_setup_apply.tcl makes them on the routed database of pass 3 in a
-# session of its own, where only the nets on new or changed cells lose their
-# wires, as in pass 3.
+# The flow repairs on the partition views with OCV (ogm_slice_CORNER_ocv.lib,
+# see flow/ogm_slice_views/views.tcl) from its wire estimates. This session
+# times the routed database from its extraction on the same views and lets
+# the resizer repair setup, then hold, on what routing left. It writes its
+# changes down, and input_setup_apply.tcl makes them on the routed database
+# of pass 3 in a session of its own, where only the nets on new or changed
+# cells lose their wires, as in pass 3.
 #
 # Input: ECO_INPUT (the routed database of pass 3). Output:
 # eco_pass4_changes.tsv in RESULTS_DIR.
