@@ -9,7 +9,9 @@ Ports
 =====
 
 All streaming ports belong to ``clk``.
-Budgets are counted from the mean clock arrival at the port registers.
+Budgets are counted from the clock arrival at the top's register nearest the mean arrival of the top's own registers, at each corner.
+The partitions' registers do not count towards that mean, in the sign-off SDC (where the partitions are timing views) and in flat timing alike.
+The top's clock tree is balanced so that the top's registers and the partitions' registers share one mean arrival at the slow corner.
 
 ===============  =====  =====  =============  ===========================================================
 port             dir    width  budget         meaning

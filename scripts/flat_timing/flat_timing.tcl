@@ -191,6 +191,54 @@ foreach {match} [regexp -all -inline {\[get_cells [^]]*\]} $sdc_text] {
     incr cell_patterns
   }
 }
+
+# port budget reference
+# doc/interface.rst counts the port budgets from the mean clock arrival at
+# the top's own registers, which is what at_mean_arrival takes at sign-off,
+# where the partitions are views. Here it would take the partitions'
+# registers too, so the run-time copy asks for the register nearest the
+# top's mean instead.
+proc at_top_mean_arrival { clock } {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    return [list -clock $name]
+  }
+  set times {}
+  dict for {pin corners} $pins {
+    if { ![string match u_slice* [sta::get_full_name $pin]] } {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  if { ![dict size $times] } {
+    fail "no top register on $name to count the port budgets from"
+  }
+  set top_means [dict map {corner values} $times { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+  set ranked {}
+  dict for {pin corners} $pins {
+    if { [string match u_slice* [sta::get_full_name $pin]] } {
+      continue
+    }
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $rising $name] } {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr { max($off, abs($time - [dict get $top_means $corner])) }]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if { ![llength $ranked] } {
+    fail "every top register on $name is clocked inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+set references [regsub -all {\[at_mean_arrival } $sdc_text {[at_top_mean_arrival } sdc_text]
+
 set port_case {set_case_analysis 1 [get_ports scan_en]}
 set scan_enable_lines 0
 if { $mode eq "shift" } {
@@ -203,7 +251,7 @@ set flat_sdc $out/[file rootname [file tail $sdc]]_flat.sdc
 set channel [open $flat_sdc w]
 puts -nonewline $channel $sdc_text
 close $channel
-puts "flat-timing $corner $mode run-time SDC $flat_sdc, $cell_patterns cell patterns and $scan_enable_lines scan_en line changed"
+puts "flat-timing $corner $mode run-time SDC $flat_sdc, $cell_patterns cell patterns, $references budget references and $scan_enable_lines scan_en line changed"
 
 set sourced [captured { source $flat_sdc }]
 puts -nonewline $sourced
@@ -218,10 +266,8 @@ if { !$estimate } {
 }
 
 # port budget references
-# The SDC counts the port budgets from the register nearest the mean clock
-# arrival of every register in the session, which here includes the
-# partitions' own; sign-off, with the partitions as views, takes the top's
-# registers alone. Both means are printed for each reference.
+# Both means are printed for each reference, of every register in the
+# session and of the top's own.
 if { ![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0 } {
   fail "the SDC picked no register for its port budgets"
 }
