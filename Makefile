@@ -16,6 +16,8 @@ SLICE_INPUTS = $(RTL) flow/ogm_slice flow/common $(wildcard flow/sdc/ogm_slice_*
 all: top-eco
 
 include tests/own_checks.mk
+include mk/handoff.mk
+include mk/drc_sram.mk
 
 # function
 
@@ -173,9 +175,9 @@ top-sources: top-eco
 # Every step runs, so that one miss does not hide the next, and the target
 # fails if any of them failed.
 
-SIGNOFF_STEPS = signoff-slice signoff-top scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad bist-stuck bist-stuck-bad \
+SIGNOFF_STEPS = signoff-slice signoff-top drc-sram drc-sram-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad bist-stuck bist-stuck-bad \
                 flat-timing flat-timing-bad ir-map ir-map-bad fourstate fourstate-bad \
-                vt-mix vt-mix-bad query-latency query-latency-bad
+                vt-mix vt-mix-bad query-latency query-latency-bad handoff handoff-bad
 
 signoff: top-eco top-sources
 	@failed=""; \

@@ -1,0 +1,64 @@
+==========================
+Top DRC markers on SRAMs
+==========================
+
+Sign-off's DRC of the top counts 9,334 markers in two rules that stock blocks do not break, and leaves 305,999 markers in 18 rules that stock blocks break too out of its count (``drc_stock_markers``).
+The DRC row stays open under a 'tool:' reason only while every counted marker lies on one of the SRAMs inside the partitions, where the top's GDS holds the vias onto the macro pins but the macro is taken as an empty cell.
+``make drc-sram`` (mk/drc_sram.mk, scripts/drc_sram/) holds the markers to that condition.
+
+Method
+======
+
+The counted rules are the failing ``rule/`` items of the drc check in sign-off's report.json, each with its marker count, and their sum must equal the ``drc_violations`` figure.
+The markers of those rules are read from drc/violations.txt in the same sign-off folder, and the count of each rule must match the report.
+The SRAM outlines (``fakeram_256x64``) are read from the partition's final database, and each ``ogm_slice`` instance's placement and orientation from the top's final database.
+The orientation table is held to the database by placing each partition's own outline and comparing it with the instance's box.
+When the top database is among sign-off's inputs, its SHA-256 must equal the one in the report.
+
+A marker is on an SRAM when its whole box lies inside an SRAM outline grown by 0.01 um.
+The check passes only when every counted marker is on an SRAM and at least one marker was read.
+A missing or unreadable file, a report without a drc check, a line of violations.txt that does not parse, a count that differs from the report, or a rule set that matches no marker fails it.
+
+Result
+======
+
+``make -f Makefile -f mk/drc_sram.mk drc-sram`` was run on the sign-off output of the four-pass ECO layout (commit 10ea276, working build, build/signoff/ogm, sign-off verdict SIGNOFF OPEN).
+The top database's hash matched the one sign-off recorded. So did the partition GDS's, and the partition database read here was written by the same flow run as that GDS.
+
+::
+
+  drc-sram: 8 fakeram_256x64 in ogm_slice, 8 instances of it in ogm
+  drc-sram: build/ogm/results/asap7/ogm/eco/6_final.odb is the database that sign-off read
+  drc-sram: 64 SRAM outlines in 8 partitions, tolerance 0.01 um
+  rule           report     read  on SRAM elsewhere
+  M4.S.2            108      108      108         0
+  M4.W.3           9226     9226     9226         0
+  all              9334     9334     9334         0
+  on SRAM by partition: u_slice0 810 u_slice1 1464 u_slice2 1130 u_slice3 1163 u_slice4 931 u_slice5 926 u_slice6 1394 u_slice7 1516
+  drc-sram: PASS, all 9334 counted markers lie on an SRAM
+
+Every marker also lies wholly inside an outline with no tolerance at all.
+The earlier comparison in runs/top_route.rst, which placed the markers by the instances' placements in the DEF and allowed 0.1 um, gave the same 9,334.
+
+Bad inputs
+==========
+
+``make -f Makefile -f mk/drc_sram.mk drc-sram-bad`` passed, which means that both bad runs failed as expected.
+
+=====================================================  ===============================================================
+bad input                                              output
+=====================================================  ===============================================================
+the first M4.W.3 marker moved to (300, 130) um, in     ``elsewhere M4.W.3 300.000 130.000 300.000 130.096 in top``
+the spine between the two rows of partitions           ``drc-sram: FAIL, 1 of 9334 counted markers lie on no SRAM``
+the sign-off folder without drc/violations.txt         ``drc-sram: FAIL, build/own/drc_sram-bad/missing/drc/
+                                                       violations.txt is missing``
+=====================================================  ===============================================================
+
+Outside the make target, the check was also seen to fail on an unparsable marker line, a report without its drc check, a report whose drc check passes, markers with none of the counted rules, a missing and an unreadable top database, a partition database without SRAMs, a report hash that differs from the top database, and a marker moved into ``u_slice0`` off its SRAMs (reported ``in u_slice0``).
+
+Not checked
+===========
+
+Sign-off's deck ran on 416 of the die's 2,079 windows, so markers in the other windows are seen neither by sign-off nor by this check.
+The check places markers and does not say why a marker arises. That the markers come from the vias onto the SRAM pins, and that the partition's own sign-off DRC passes on the same GDS file, rests on runs/top_route.rst and build/signoff/ogm_slice.
+The 305,999 markers of the stock rules are not classified.
