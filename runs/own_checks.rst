@@ -56,19 +56,22 @@ flat-timing      FAIL on the four-pass ECO layout (10ea276,                   on
                  (3a94866): slow func setup -80.74 ps, hold -39.45 ps; slow
                  shift hold -56.58 ps; fast func hold -34.92 ps; fast shift
                  hold -44.69 ps
-ir-map           PASS on the three-pass ECO layout (73069dc), with the same   a missing top database (cannot read), a limit of 0.01% (16
-                 figures as on 185e636 and 8d4d4ab, with the logic's power    rails above it), a missing list of the partition's measured
-                 measured by sign-off over the workload's warp pass (9.75 mW  power (cannot read), on 8d4d4ab
-                 a partition, 6.80 mW in the top, each instance as listed),
-                 at 1.25 times, with 3.5 mW on each accessed macro and 0.1
-                 mW on the others: every instance rail within 3.0%, worst
-                 u_slice7 VDD 1.666% at the top plus 0.502% of its own
-                 (2.168%); the partition's own drop 0.502% (VDD) and 0.561%
-                 (VSS) at the cells where sign-off's own analysis has its
-                 worst; the top's own cells 1.061%. Before, with the plan's
-                 estimate of the logic's power (27.9 mW a partition, 14.5 mW
-                 in the top) spread by a static activity: FAIL, worst
-                 u_slice0 VSS 2.463% plus 2.573% (5.036%)
+ir-map           PASS on the four-pass ECO layout (10ea276), with the same    a missing top database (cannot read), a limit of 0.01% (16
+                 figures as on 73069dc, 185e636 and 8d4d4ab, with the         rails above it), a missing list of the partition's measured
+                 logic's power measured by sign-off over the workload's warp  power (cannot read), on 8d4d4ab; on the four-pass layout
+                 pass (9.75 mW a partition, 6.80 mW in the top, each          the same three, with all 18 rails above the 0.01% limit,
+                 instance as listed), at 1.25 times, with 3.5 mW on each      the top's two included, and the table check on that run's
+                 accessed macro and 0.1 mW on the others: every instance      table without the row of u_slice3 VSS (no row) and without
+                 rail within 3.0%, worst u_slice7 VDD 1.666% at the top plus  the map of u_slice5 VDD (no map)
+                 0.502% of its own (2.168%); the partition's own drop 0.502%
+                 (VDD) and 0.561% (VSS) at the cells where sign-off's own
+                 analysis has its worst; the top's own cells 1.061%, now
+                 held to the same limit. The maps of each instance and rail
+                 and the table of their worst drops are described below.
+                 Before, with the plan's estimate of the logic's power (27.9
+                 mW a partition, 14.5 mW in the top) spread by a static
+                 activity: FAIL, worst u_slice0 VSS 2.463% plus 2.573%
+                 (5.036%)
 ===============  ===========================================================  ===========================================================
 
 The hold misses of the flat runs lie at the input port registers (``rst_n`` into ``core_reset_n``, ``result_ready``, ``scan_in[2]``, ``odom_valid`` into ``odom_credits[1]``), paths that sign-off passes. The flat run's port budgets count from the register nearest the mean clock arrival of the whole flat design, the partitions' registers included, while sign-off's count from the top's own registers. The flat script now prints both means: at the slow corner in func mode the mean of all 19,404 clk registers is 823.6 ps and the mean of the top's 2,276 is 871.0 ps, the value that sign-off's clocks check gives, so the flat run's reference (a register in ``u_slice7``) is 47.4 ps earlier, which accounts for these misses; in shift mode the two means of scan_clk's registers are 930.4 ps and 975.2 ps (the rerun of ``make flat-timing`` on the three-pass ECO layout). The specification counts the budgets from the mean clock arrival at the registers; whether the partitions' registers belong in that mean is not settled by sign-off, which cannot see them through the views, and stays open.
@@ -79,5 +82,30 @@ On the first ECO run (8d4d4ab) the worst path (``u_xform/warp_origin_y[22]`` int
 Sign-off at the top, which times these pins against the views, is therefore optimistic at the partition inputs by the derate of the partition's own paths and by the input transition, and the flat run is the check that sees it. The fix needs views that carry the derate (write_timing_model in this OpenROAD writes nominal constraints) or a margin for it at the top, and shorter transitions at the partition pins; neither is in the flow yet. Since then (commit be90dbd) the views' script also writes views with the derate and a 60 ps input edge in their input constraints, and the fourth ECO pass (10ea276) repairs the top against them, which brought the flat run's slow func setup from -59.22 to -24.62 ps; the transitions at the partition pins are not yet repaired (runs/top_route.rst).
 
 A probe of the IR map's partition part on the same partition database (scratch runs, not committed) found why the earlier map failed: its worst own drop, 18.0 mV on VSS, lay on a row segment at the east edge near (171.6, 19.4) um, where sign-off's own drop analysis of the partition has 0.66 mV. The layer and via resistances in the map's session were the same as sign-off's, and feeding the partition from points where the top's M7 straps cross its M6 pins gave 19.4 mV, so neither explained it. The power did: the static activity put 84.6 mW on the partition's logic, which the map then scaled to the plan's 27.9 mW, and spread it unlike the workload. With each instance's power from sign-off's workload run (build/signoff/ogm_slice/power/instances.tsv), the worst own drop moved to the cells where sign-off has its worst, at 0.502% and 0.561%. The map now takes those measured powers by default (``IR_POWER=measured``); ``IR_POWER=static`` repeats the earlier map.
+
+The map also draws each instance on each rail and writes a table of each one's worst drop and its place in the top (``build/own/ir_map/instances.tsv``). The copy in runs/ir_map_instances.tsv is from the run on the four-pass ECO layout (10ea276) and names the script, its commit, the databases and that layout (given as ``IR_RUN``) in its first line. Each partition instance is drawn at 4 pixels a micron in the top's orientation (``u_slice7.VDD.png`` and so on) with its summed drop at 1.25 times the warp-pass power, on the colours of the other maps (blue at no drop, green at half the limit, yellow at the limit, red at twice it). The partition's M6 supply pins of that rail, which feed its own solve, are drawn in grey, the bump feed points over the instance in magenta, and its worst place is framed in black. ``ogm.VDD.png`` and ``ogm.VSS.png`` show the whole die at 1 pixel a micron with every bump feed point of the rail.
+
+The top's grid gives one drop for each instance and rail, read at the terminal where the solver joins the instance to its pins, so each instance's picture is the partition's own map raised by that figure. Every instance therefore has its worst at the same cell of the partition (``u_banks/place2779`` on VDD, ``clkbuf_3_7_0_u_warp/warp_clk`` on VSS), and only its place and the top's share change. How the top's drop varies along the pins of one instance is not modelled. The top's own cells are now held to the same limit as the instances.
+
+=========  ======  ========  =========  ======  =====================
+instance   rail    top       partition  sum     worst place (um)
+=========  ======  ========  =========  ======  =====================
+u_slice7   VDD     1.666%    0.502%     2.168%  (691.254, 68.850)
+u_slice3   VDD     1.586%    0.502%     2.088%  (691.254, 191.430)
+u_slice0   VSS     1.486%    0.561%     2.047%  (128.574, 191.160)
+ogm        VDD     1.061%    --         1.061%  (660.852, 126.630)
+=========  ======  ========  =========  ======  =====================
+
+These are the three worst instance rails and the worst of the top's own cells, from ``make ir-map`` on the four-pass ECO layout; runs/ir_map_instances.tsv has all 18 rows. The run took 12 min 40 s pinned to two processors and ended with these lines::
+
+    ir-map ogm worst u_slice7 VDD 2.168% at u_banks/place2779 (691.254, 68.850 um)
+    ir-map table: 18 rows, the 8 partition instances of build/ogm/results/asap7/ogm/eco/6_final.v and the own cells of ogm, each on VDD and VSS with its map
+    ir-map: PASS, every partition instance and the top's own cells within 3.0000% on both rails at 1.25 times the warp pass, the logic's power measured over the workload's warp pass
+
+A table check (scripts/ir_map/check_table.sh) ends the run. It takes the partition instances from the top's netlist rather than from the database that made the table, and requires exactly one row for each of them and for the top's own cells on each rail, a sum equal to the two shares within 0.0015%, and a PNG map for every row.
+
+.. figure:: ../doc/pictures/ir_u_slice7_vdd.png
+
+   Summed VDD drop of ``u_slice7``, the worst instance, at 1.25 times the warp-pass power on the four-pass ECO layout. Grey lines are the partition's VDD pins, magenta squares the bump feed points, the black frame its worst place.
 
 The scan controllers' capture_start registers are on the chains, so every pattern must load them with 0 to get a capture pulse; a pattern that loads a 1 was not simulated.

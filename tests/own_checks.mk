@@ -241,7 +241,9 @@ ir-map:
 	$(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map
 
 # a missing top database must fail on reading it, a limit of 0.01% on the
-# instances, and a missing list of the partition's measured power
+# 16 partition rails and the top's two, a missing list of the partition's
+# measured power, and that limit run's table without the row of u_slice3 VSS
+# or with the map of u_slice5 VDD taken away
 ir-map-bad:
 	rm -rf $(OWN_BUILD)/ir_map-bad
 	mkdir -p $(OWN_BUILD)/ir_map-bad
@@ -249,15 +251,31 @@ ir-map-bad:
 	  > $(OWN_BUILD)/ir_map-bad/missing.log 2>&1
 	grep '^ir-map: FAIL, cannot read .*/missing.odb$$' $(OWN_BUILD)/ir_map-bad/missing.log
 	! IR_LIMIT_PCT=0.01 $(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map-bad/limit > $(OWN_BUILD)/ir_map-bad/limit.log 2>&1
-	grep '^ir-map: FAIL ogm, [0-9]* instance rails above the limit' $(OWN_BUILD)/ir_map-bad/limit.log
+	grep '^ir-map: FAIL ogm, 18 instance rails above the limit' $(OWN_BUILD)/ir_map-bad/limit.log
+	scripts/ir_map/check_table.sh $(OWN_BUILD)/ir_map-bad/limit/instances.tsv $(OWN_BUILD)/ir_map-bad/limit \
+	  $(IR_TOP_ODB:.odb=.v)
+	mkdir -p $(OWN_BUILD)/ir_map-bad/table
+	awk -F '\t' '!($$1 == "u_slice3" && $$2 == "VSS")' $(OWN_BUILD)/ir_map-bad/limit/instances.tsv \
+	  > $(OWN_BUILD)/ir_map-bad/table/instances.tsv
+	! cmp -s $(OWN_BUILD)/ir_map-bad/limit/instances.tsv $(OWN_BUILD)/ir_map-bad/table/instances.tsv
+	! scripts/ir_map/check_table.sh $(OWN_BUILD)/ir_map-bad/table/instances.tsv $(OWN_BUILD)/ir_map-bad/limit \
+	  $(IR_TOP_ODB:.odb=.v) > $(OWN_BUILD)/ir_map-bad/table.log 2>&1
+	grep '^ir-map: FAIL table .*, no row for u_slice3 VSS$$' $(OWN_BUILD)/ir_map-bad/table.log
+	cp $(OWN_BUILD)/ir_map-bad/limit/*.png $(OWN_BUILD)/ir_map-bad/table/
+	rm $(OWN_BUILD)/ir_map-bad/table/u_slice5.VDD.png
+	! scripts/ir_map/check_table.sh $(OWN_BUILD)/ir_map-bad/limit/instances.tsv $(OWN_BUILD)/ir_map-bad/table \
+	  $(IR_TOP_ODB:.odb=.v) > $(OWN_BUILD)/ir_map-bad/map.log 2>&1
+	grep '^ir-map: FAIL table .*, no map .*/u_slice5.VDD.png$$' $(OWN_BUILD)/ir_map-bad/map.log
 	! SLICE_INSTANCE_POWER=$(OWN_BUILD)/ir_map-bad/missing.tsv $(call ir_map,$(IR_TOP_ODB)) $(OWN_BUILD)/ir_map-bad/power \
 	  > $(OWN_BUILD)/ir_map-bad/power.log 2>&1
 	grep '^ir-map: FAIL power of .*, cannot read .*/missing.tsv$$' $(OWN_BUILD)/ir_map-bad/power.log
 
 # partition view correction (flow/ogm_slice_views/patch_view.tcl)
-# A three-input model with its required times; expected.lib is the script's
-# output on them, whose values were checked by hand against the rules in the
-# script's header (setup -100 + 1070 - 1030 = -60 on b, and so on).
+# A three-input model with its required times at three input edges;
+# expected.lib is the script's output on them, whose values were checked by
+# hand against the rules in the script's header (setup on b's rise -100 +
+# 1070 - 1035, 1030 and 1010 = -65, -60 and -40 ps at 20, 60 and 200 ps, and
+# so on).
 VIEW_PATCH_CASE = tests/cases/view_patch
 view_patch = VIEW_PATCH_MODEL=$(1) VIEW_PATCH_TABLE=$(2) VIEW_PATCH_OUT=$(3) openroad -no_init -exit tests/view_patch.tcl
 

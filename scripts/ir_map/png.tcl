@@ -53,7 +53,7 @@ proc png_chunk { type data } {
   return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
 }
 
-proc write_png { image file } {
+proc write_png { image file { comment "" } } {
   set width [dict get $image width]
   set height [dict get $image height]
   set pixels [dict get $image pixels]
@@ -65,6 +65,9 @@ proc write_png { image file } {
   set channel [open $file wb]
   puts -nonewline $channel \x89PNG\r\n\x1a\n
   puts -nonewline $channel [png_chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
+  if { $comment ne "" } {
+    puts -nonewline $channel [png_chunk tEXt Comment\x00[encoding convertto iso8859-1 $comment]]
+  }
   puts -nonewline $channel [png_chunk IDAT [zlib compress $raw]]
   puts -nonewline $channel [png_chunk IEND ""]
   close $channel

@@ -100,20 +100,46 @@ foreach active {0 1} {
   }
 }
 
-# worst of the cases on each rail
+# worst of the cases on each rail, its place in um from the die's corner
+set die [$block getDieArea]
 set summary [open $out/ogm_slice.summary w]
 puts $summary "supply_v $supply"
 puts $summary "power_w [expr { ($logic_mw + 5 * $accessed_mw + 3 * $idle_mw) * 1e-3 * $scale }]"
+puts $summary "width_um [ord::dbu_to_microns [$die dx]]"
+puts $summary "height_um [ord::dbu_to_microns [$die dy]]"
 foreach net {VDD VSS} {
   lassign [worst_of [dict get $worst $net]] name drop x y case
   puts [format "ir-map ogm_slice %s own drop %.2f mV (%.3f%% of %.2f V) at %s (%s, %s um), case %s" \
     $net [expr { $drop * 1e3 }] [expr { 100 * $drop / $supply }] $supply $name $x $y $case]
   puts $summary "${net}_drop_v $drop"
+  puts $summary [list ${net}_cell $name]
+  puts $summary "${net}_x_um [expr { $x - [ord::dbu_to_microns [$die xMin]] }]"
+  puts $summary "${net}_y_um [expr { $y - [ord::dbu_to_microns [$die yMin]] }]"
 }
 close $summary
 
+# supply pins, where the partition's own solve is fed
+set channel [open $out/ogm_slice.pins.csv w]
+foreach net {VDD VSS} {
+  set pin_count 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $channel [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $net [[$box getTechLayer] getName] \
+          [ord::dbu_to_microns [expr { [$box xMin] - [$die xMin] }]] [ord::dbu_to_microns [expr { [$box yMin] - [$die yMin] }]] \
+          [ord::dbu_to_microns [expr { [$box xMax] - [$die xMin] }]] [ord::dbu_to_microns [expr { [$box yMax] - [$die yMin] }]]]
+        incr pin_count
+      }
+    }
+  }
+  if { $pin_count == 0 } {
+    close $channel
+    fail "no supply pins on $net"
+  }
+}
+close $channel
+
 # per-instance drop for the maps, in um from the die's corner
-set die [$block getDieArea]
 set channel [open $out/ogm_slice.cells.csv w]
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
