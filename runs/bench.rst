@@ -2,29 +2,127 @@
 Bench, coverage and mutants
 ===========================
 
-The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` and ``--only mutants,coverage`` (4 cores) at both levels, with the bench of the commit that adds the capture tests.
+The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` (``-j 2``), ``--only mutants,coverage`` (``-j 3``) and ``--only gatesim`` (``-j 3``) at both levels.
+The bench is that of the change that brings back the stricter register-port checks and adds the lane sweep (below).
 The partition is tested where it stands, through the top's bench (instances ``dut.u_slice0`` to ``dut.u_slice7``).
 
 ======================  ============  =============  ==============================================
 check                   ogm           ogm_slice      note
 ======================  ============  =============  ==============================================
-bench                   16 of 16      14 of 14       eleven runs; registers now simulates 17 us
+bench                   16 of 16      14 of 14       eleven runs, 416 us simulated in all
 coverage                pass          pass           lines and branches at least 90%
 mutants                 pass          pass           survivors below
+gatesim                 22 of 22      22 of 22       synthesized and final netlists
 ======================  ============  =============  ==============================================
 
 The workload run printed::
 
-    FIGURE warp_start_ns 4860.500
-    FIGURE warp_end_ns 5883.500
+    FIGURE warp_start_ns 4905.500
+    FIGURE warp_end_ns 5928.500
     FIGURE integrate_cycles 1024
 
 and ``bench_warp_cycles=1024``.
 
-Survivors
-=========
+=========  ===================================  ==========  =========================  =====================
+level      folder                               bench       all                        control
+=========  ===================================  ==========  =========================  =====================
+ogm        tbh4.top.bench, tbh4.top.mutants     16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
+ogm_slice  tbh4.slice.bench, .slice.mutants     14 of 14    28 of 30, 93.3 %           17 of 20, 85 %
+=========  ===================================  ==========  =========================  =====================
 
-The ``registers`` run now ends with two capture tests in test mode, first with ``test_atspeed`` low and then with it high.
+The command's summary lines::
+
+    PASS  bench        16 of 16 items passed, 171 s      (ogm, tbh4.top.bench)
+    PASS  coverage     3 of 3 items passed, 303 s        (ogm, tbh4.top.mutants)
+    PASS  mutants      2 of 2 items passed, 767 s
+    PASS  gatesim      22 of 22 items passed, 305 s      (ogm, tbh4.top.gatesim)
+    PASS  bench        14 of 14 items passed, 157 s      (ogm_slice, tbh4.slice.bench)
+    PASS  coverage     3 of 3 items passed, 272 s        (ogm_slice, tbh4.slice.mutants)
+    PASS  mutants      2 of 2 items passed, 425 s
+    PASS  gatesim      22 of 22 items passed, 406 s      (ogm_slice, tbh4.slice.gatesim)
+
+Coverage at the top is 100 % of lines (955 of 955) and 99.254 % of branches (399 of 402), and at the partition 100 % of both (329 lines, 96 branches).
+At the partition one mutant of the draw (a macro's chip enable stuck at 1) was set aside by the command's rule for RAM pins and redrawn, as before.
+
+Register-port checks and lane sweep
+===================================
+
+A version of the bench with stricter register-port checks passed all its runs on commit c25b5fe, but six of the thirty mutants of the top's draw then survived, two more than before, both in the warp lanes::
+
+    rtl/ogm_warp_lane.sv:82: u_slice2.u_warp.g_lane[2].u_lane.column[6] stuck at 0 in '{8{column[j]}} & odd_rows[8*j +: 8]' (bit 4 of 8)
+    rtl/ogm_warp_lane.sv:26: u_slice4.u_warp.g_lane[1].u_lane.offset_x[11] stuck at 1 in 'slot_x + offset_x'
+
+No run aimed at them: the bench caught both only in ``test=random,seed=1``, through grid content that the random register pacing then moved, and the bench went back to its earlier register checks (commit a1269ba).
+
+The stricter checks are now back in the bench:
+
+- ``reg_rdata`` and ``reg_ack`` hold while ``reg_req`` stays high after an acknowledge, and ``reg_ack`` never rises without a request.
+- Requests start after a random delay and are held for a random time of up to three ``reg_clk`` cycles, during traffic in the ``registers`` run and in every round of the ``random`` runs.
+- The readies and ``result_valid`` must be low as the first edge that samples ``rst_n`` low leaves them, where the bench allowed one more edge before. The bench now changes ``rst_n`` at a falling edge of clk (below).
+- A one-pass warp writes over 1,024 cycles, or 2,047 with four lanes, and a frame of N passes over at least N times that.
+- A second DEBUG_ADDR write while the first read waits for a warp replaces the address. The replacement is a column that the warp leaves different from the first address, so a read of the first address would fail.
+- STATUS shows BIST requested and not done right after the CTRL write, a second CTRL write during BIST starts no second run, and a BIST request during the clear pass runs after it.
+- Path requests follow updates in flight to the same words, and every rotation case reads the four grid edges.
+
+The ``rotation`` run now starts with a lane sweep of eight one-pass translations, with ``dtheta`` 0 and whole-cell x steps of 0 to 7.
+The output words 6 and 7 of a row then put every lane on each of the 16 cells of the row pair, as the left cell of its window.
+Before each warp a band of four untouched rows is written with 85 and -86 (01010101 and 10101010), alternating along x and y, and complemented in the second pair of rows.
+After the warp, columns 48 to 63 of the band's first and third rows are read, so every selected byte is seen with each bit at 0 and at 1.
+The fractions of dx and dy put a weight of at least 16 of 256 on each of the four cells.
+The low four bits of dx are ones, and those of dy alternate between zeros and ones, so a stray bit 8 to 11 of a lane's x offset, or 9 to 12 of its y offset, carries into the weight.
+The sweep takes 256 debug reads. With the edge reads it brings the ``rotation`` run from 72 us to 136 us of simulation, and the eleven runs together from 333 us to 416 us (the top's bench check reports rtl_simulation_s 4.7 s).
+
+Both warp-lane mutants are caught by the sweep in the top's draw (build/signoff/tbh4.top.mutants)::
+
+    24,all,caught,test=rotation,rtl/ogm_warp_lane.sv:82: ...column[6] stuck at 0...
+        ERROR at 34398.9 ns (cycle 34399): column (50, 34) reads 0c0c0c0c0c040c0c, expected 0c0c0c0c0c0c0c0c
+    26,all,caught,test=rotation,rtl/ogm_warp_lane.sv:26: ...offset_x[11] stuck at 1...
+        ERROR at 2810.7 ns (cycle 2811): column (49, 0) reads 1515151015151515, expected 1515151515151515
+
+Each new check was seen to fail once on a deliberately wrong expectation, in a scratch copy of the bench built with Verilator against the RTL (not committed):
+
+==================================================  =====================  ================================================================
+check                                               wrong expectation      result
+==================================================  =====================  ================================================================
+readies low in reset                                from the first edge    ``resets``: ``ready or result_valid high in reset``, 20 errors
+``reg_ack`` without a request                       ack never with one     ``registers``: ``reg_ack rises with no request``, 20 errors
+read data held with ``reg_ack``                     complement of data     ``registers``: ``reg_ack or reg_rdata of register 00 changes``
+one-pass warp length                                1,023 cycles           ``workload``: ``one-pass warp writes over 1024 cycles``
+N-pass warp length                                  100,000 cycles more    ``rotation``: ``2-pass warp writes over 2062 cycles``
+replaced debug read                                 the first address      ``registers``: ``replaced debug read of (54, 62) gives ...``
+STATUS after a BIST request                         done                   ``bist``: ``STATUS 00000015 after a BIST request``
+no second BIST run                                  still active           ``bist``: ``STATUS 00000019 after BIST``
+BIST request during the clear pass                  at cycle 0             ``bist``: ``BIST request not made during the clear pass``
+BIST after the clear pass                           100,000 cycles later   ``bist``: ``BIST done 5448 cycles after the release``
+lane sweep                                          one model bit flipped  ``rotation``: ``column (50, 43) reads 0c0c0c0c0c0c0c0c``
+grid edges in rotation cases                        column 0 off by one    ``rotation``: ``column (0, 20) reads 0000000000000000``
+paths behind updates in flight                      threshold 100          ``forwarding``: ``result 10 is 9500, expected 0000``
+==================================================  =====================  ================================================================
+
+The two lane mutants were also put into a scratch copy of the lane module, in every slice, and the ``rotation`` run failed on each in the sweep.
+
+The pacing draws a random number before every register access, even at a pacing of zero, so the random content of every run has moved.
+All runs still pass, and at the partition one caught mutant (``rtl/ogm_warp_lane.sv:122``) is now caught by ``rotation`` instead of ``workload``.
+Another, which only ``test=random,seed=3`` had caught, now survives (below).
+
+Reset edge in gate simulation
+=============================
+
+The first gate simulation of this bench at the top (build/signoff/tbh4.top.gatesim, overwritten since) failed the stricter reset check on both netlists, from every start, in the ``resets`` and ``bist`` runs, while the RTL passed::
+
+    FAIL  gatesim      18 of 22 items passed, 323 s
+    fail synth/test=resets: ... ERROR at 571.5 ns (cycle 572): ready or result_valid high in reset (stereo 0 odom 1 path 1 result 0)
+
+The bench changed ``rst_n`` with a nonblocking assignment at a rising edge of clk, the edge at which the port monitor also counts the edges that sample it low.
+Whether the monitor and the design saw the new value at that edge depended on the order in which the simulator ran them within the time step, and in the netlist builds they disagreed by one edge.
+The synthesized netlist takes ``rst_n`` straight into the ready registers' data inputs, as the RTL does, so the design was not late.
+``rst_n`` is now asserted and released at falling edges of clk, and the top's gate simulation then passed all 22 items (305 s) from three random starts and from all ones, on the synthesized and on the final netlist.
+``rst_n`` now rises half a clk cycle later, which moves the later traffic against ``reg_clk``, so the workload's warp window starts 45 ns later than before this change (4905.5 ns against 4860.5 ns); its length is unchanged.
+
+Capture tests
+=============
+
+The ``registers`` run ends with two capture tests in test mode, first with ``test_atspeed`` low and then with it high.
 Each test leaves five different results waiting at the result port and a read of ID acknowledged, stops both clock domains by raising ``test_mode`` with ``scan_en`` low, and then makes 20 captures of 130 clk cycles each.
 A capture holds ``rst_n`` low for 60 cycles, which clears the pulse shift registers of both scan clock controllers, and its release opens a capture window.
 Both domains sample ``rst_n`` only on their capture pulses, after the release, so nothing else is reset.
@@ -39,83 +137,53 @@ The tests check the following:
 - ``reg_ack`` falls at the register side's first capture pulse, after which a read of SATURATION is stepped through the handshake and returns 00007F80.
 - After test mode, CYCLE has counted the capture pulses and no edge of the stopped clock, to within one cycle of the count read before test mode.
 
-Each of these checks was seen to fail once on a deliberately wrong expectation.
 From zeros every capture enable starts low, so the bench run sees no pulse.
-The mutant runs start from all ones and see one core pulse per capture (two at speed), and the read ends in capture 12 (capture 7 at speed).
-Gate simulation passed at both levels, on the synthesized and the final netlists, from three random starts and from all ones (build/signoff/tbhelp3.top.gatesim and tbhelp3.slice.gatesim), and at the top it met all four combinations of the two enables.
+The mutant runs start from all ones and see one core pulse per capture (two at speed).
+Gate simulation of this bench passes at the top (above) and at the partition (build/signoff/tbh4.slice.gatesim), on the synthesized and the final netlists.
+The capture tests catch two mutants of the top's draw: the core's capture enable inverted (``rtl/ogm_occ.sv:28``) and the core reset into the register side inverted (``rtl/ogm_test.sv:30``).
 
-The register side's pulses are not counted one by one, because no register port output changes on every ``reg_clk`` pulse.
-The bench sees them only through the handshake, which must advance in the capture windows and nowhere else.
+Survivors
+=========
 
-With this bench the top's draw catches both former survivors in test mode, in build/signoff/tbhelp3.top.mutants::
+At the top the survivors are the same as in the runs before this change.
+At the partition one more survives, in the warp lanes, and inputs can reach it:
 
-    15,all,caught,test=registers,rtl/ogm_occ.sv:28: u_test.u_core_occ.capture_enable_n inverted at pin A of u_test.u_core_occ.u_capture_enable_inv
-    20,all,caught,test=registers,rtl/ogm_test.sv:30: u_test.clk_reset_n inverted
+- ``rtl/ogm_warp_lane.sv:80``, bit 0 of one column's term of ``even_left`` stuck at 0 in lane 4 (partition draw, survivor 24).
+  A bit 0 of a cell moves the sum s by the cell's weight only, and the output (s + 128) >> 8 changes only where that crosses a rounding step.
+  The sweep puts between 16 and 144 of 256 on each cell, so it exposes bits 0 to 3 only where the rounding allows, and the random content that had caught this mutant in ``test=random,seed=3`` has moved.
+  An exact copy (both fractions zero) exposes every bit of the left cell of the base row. It needs its own steps, with checked rows of both parities and both contents, about 256 more debug reads, and has not been added yet.
 
-Mutant 15 makes the core's capture enable change on every ``scan_clk`` edge.
-A capture lasts an odd number of ``scan_clk`` periods, so successive captures give the core one pulse and none in turn (``capture 1 takes 1 results, expected 0``).
-Mutant 20 holds the register side's controller in reset while ``rst_n`` is high, so its pulse comes while ``rst_n`` is low (``reg_ack or reg_rdata moves while rst_n is low in capture 0``).
-
-=========  ===================================  ==========  =========================  =====================
-level      folder                               bench       all                        control
-=========  ===================================  ==========  =========================  =====================
-ogm        tbhelp3.top.bench, .top.mutants      16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
-ogm_slice  tbhelp3.slice.bench, .slice.mutants  14 of 14    29 of 30, 96.7 %           17 of 20, 85 %
-=========  ===================================  ==========  =========================  =====================
-
-Before this change the top's draw caught 25 of 30 (83.3 %), and the partition's figures are unchanged.
-Line coverage at the top rose to 100 % (955 of 955), and the workload's figures are the same as above.
-The top's mutant check still reports FAIL, because the pending row ``ogm:mutants:*`` no longer covers a failing item and the command asks for the row to be removed.
-
-The survivors below remain, with the reasons argued from the code:
+No input of the top reaches any of the other survivors, for the reasons below, which were argued again from the RTL.
 
 - ``rtl/ogm_warp.sv:152``, ``window_word[0]`` stuck at 1 in the even word select (top draw, survivor 4).
   It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output.
 - ``rtl/ogm_warp.sv:118``, bit 4 of the row counter after a launch inverted (top draw, survivor 23).
-  Bit 4 then flips at every word, but a row has sixteen word slots, so the counter holds the true row in the slot of word 15, the only one in which it is compared.
+  Bit 4 then flips at every word, starting from 16 at the launch, but a row has sixteen word slots, so after fifteen flips the counter holds the true row in the slot of word 15, the only one in which it is compared.
 - ``rtl/ogm_warp.sv:115``, ``start`` stuck at 0 in the row counter (top control draw, survivor 95).
   The start branch holds the row, and so do the other branches while no pass is launched or running, which is the only time the top gives a start.
 - ``rtl/ogm_bist.sv:119``, ``final_2`` inverted in the done flag (top draw, survivor 7).
   Partition 3 then reports done from the cycle after its start. The top waits for all eight, and the other reader of the flag qualifies the fail bit, which stays 0 while every macro works.
-  Only a failing macro shows it. The bench cannot make one, because the command's bench may not reach inside the design and the mutant check builds it against a flattened netlist, in which no internal name resolves.
+  Only a failing macro shows it. No port makes a macro fail: ``scan_en`` would hold the chip enables low, but raising it moves every flop of the scan-inserted netlist, and the command's bench may not reach inside the design.
 - ``rtl/ogm_bist.sv:35``, the reset term of the BIST clock gate enable stuck at 0 (partition control draw, survivor 95).
-  A reset while BIST is idle then leaves the done and fail flags as they were. The stale done is cleared by the next start before the top can see BIST end, and a fail flag is 0 without a failing macro.
+  A reset while BIST is idle then leaves the done and fail flags as they were. The top waits for the done flags to fall after its start before it waits for them to rise, so a stale done is never taken, and a fail flag is 0 without a failing macro.
 - ``rtl/ogm_bist.sv:68``, ``clearing`` inverted (partition control draw, survivor 109).
-  The flag then toggles every cycle, but it is read only at the end of an element, and every element lasts 256 or 512 cycles, so it reads the right value there.
+  Every reader sees the register inverted and its hold input toggles it, so it reads the loaded value again after every even number of cycles. It is read only at the end of an element, and every element ends a multiple of 256 cycles after the start.
 - ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (partition draw, survivor 7).
   It changes ``qry_occ`` only between valid outputs, and the top reads it only with ``qry_occ_valid``.
 - ``rtl/ogm_integ.sv:53``, ``in_flight`` stuck at 0 (partition control draw, survivor 101).
-  It can change an output only when an update and a query reach the partition in the same cycle, which the partition's interface excludes and the distributor never issues.
+  An update to a word in flight then also reads its bank. The update itself takes M, W1 or W2, and every reader of a capture register (update, query, warp slot, BIST compare) takes it only in the cycle after its own read of that bank, so the extra word is never used. Where the read meets a write-back the write goes ahead.
+  A scratch build of an earlier bench with this mutant recorded every ready, result, register and scan output of the top in every clk cycle, and all eleven runs gave the same record with the mutant on and off.
 
-Queries behind updates in flight
-================================
+Before this change
+==================
 
-The forwarding run with the new path requests was run at both levels with ``-j 2``, in build/signoff/tbhelp2.slice.bench, tbhelp2.slice.mutants, tbhelp2.top.bench and tbhelp2.top.mutants::
+=========  ===================================  =====================  =====================
+level      folder                               all                    control
+=========  ===================================  =====================  =====================
+ogm        tbhelp3.top.mutants                  27 of 30, 90.0 %       19 of 20, 95 %
+ogm_slice  tbhelp3.slice.mutants                29 of 30, 96.7 %       17 of 20, 85 %
+=========  ===================================  =====================  =====================
 
-    PASS  bench        14 of 14 items passed, 155 s     (ogm_slice)
-    PASS  coverage     3 of 3 items passed, 303 s       (ogm_slice)
-    PASS  mutants      2 of 2 items passed, 501 s       (ogm_slice)
-    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
-    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
-    note: survivor 101 (control): rtl/ogm_integ.sv:53: u_integ.in_flight stuck at 0
-
-    PASS  bench        16 of 16 items passed, 170 s     (ogm)
-    PASS  coverage     3 of 3 items passed, 365 s       (ogm)
-    PASS  mutants      2 of 2 items passed, 1107 s      (ogm)
-    all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
-    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
-
-The survivors are the same as in the earlier runs, and the workload's figures are unchanged.
-A scratch build of the bench (not committed) with the mutated partition RTL of this draw recorded every ready, result, register and scan output of the top in every clk cycle. All eleven runs gave the same record with mutant 101 on and with no mutant, which agrees with the reasoning above.
-
-Stricter register-port checks
-=============================
-
-A version of the bench with stricter register-port checks (read data held while ``reg_ack`` is high, no acknowledge without a request, random request pacing) passed all its runs on commit c25b5fe, but the top's mutant check then failed::
-
-    FAIL  mutants      1 of 2 items passed, 477 s
-
-Six of the thirty mutants of the top's draw survived, two more than before, both in the warp lanes (``rtl/ogm_warp_lane.sv:82``, a column bit of the odd-row byte select, and ``rtl/ogm_warp_lane.sv:26``, a bit of a lane's x offset).
-The random pacing of register accesses moved the traffic, so the grid content that had exposed these two no longer did.
-The bench went back to its earlier register checks; the stricter version stays in the history and needs warp content that exposes every lane's column and offset bits before it returns.
-With the stricter bench the partition's draw also showed a survivor in ``rtl/ogm_integ.sv:53`` (``in_flight`` stuck at 0, so an update in flight reads its bank as well), which the current bench leaves too.
+Both runs used the bench of commit 7af277e on the same RTL, so the draw is the same as above.
+The top's mutant check then reported FAIL only because a pending row no longer covered a failing item; that row has since been removed.
+With the stricter checks alone, on the RTL of commit c25b5fe, the top's draw caught 24 of 30 and the check failed (``FAIL  mutants  1 of 2 items passed, 477 s``).

@@ -143,6 +143,10 @@ module ogm_tb;
   longint release_cycle = 0;
   bit reset_seen = 1'b0;
   int register_low_edges = 0;
+  logic last_ack = 1'b0;
+  logic last_req = 1'b0;
+  int register_pace = 0;
+  int pass_cycles = 1024;
   bit capturing = 1'b0;
   longint frozen_cycles = 0;
   longint capture_pulses = 0;
@@ -215,8 +219,8 @@ module ogm_tb;
         low_edges = 0;
       end
 
-      // nothing is accepted while the core is held in reset or clearing the grid
-      if ((!rst_n && low_edges >= 3) || (rst_n && since_release <= CLEAR_CYCLES)) begin
+      // readies and result_valid fall at the first edge that samples rst_n low, and stay low through the clear pass
+      if ((!rst_n && low_edges >= 2) || (rst_n && since_release <= CLEAR_CYCLES)) begin
         if (stereo_ready || odom_ready || path_ready || result_valid)
           fail($sformatf("ready or result_valid high %s (stereo %b odom %b path %b result %b)",
                          rst_n ? "during the clear pass" : "in reset", stereo_ready, odom_ready, path_ready, result_valid));
@@ -304,7 +308,13 @@ module ogm_tb;
       register_low_edges = 0;
       if (reset_seen && $isunknown(reg_ack))
         fail("unknown value on reg_ack after reset");
+      if (reg_ack && !last_ack && !last_req)
+        fail("reg_ack rises with no request");
     end
+
+    // the requester's tasks drive ahead of this block within an edge, so the request is taken from the edge before
+    last_ack = reg_ack;
+    last_req = reg_req;
   end
 
   // stimulus formats
@@ -396,7 +406,9 @@ module ogm_tb;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
     int waited = 0;
+    int hold;
     value = '0;
+    repeat ($urandom_range(register_pace)) @(posedge reg_clk);
     @(posedge reg_clk);
     reg_req <= 1'b1;
     reg_write <= write;
@@ -412,6 +424,14 @@ module ogm_tb;
       end
     end while (reg_ack !== 1'b1);
     value = reg_rdata;
+
+    // read data stays while reg_ack is high
+    hold = $urandom_range(register_pace);
+    for (int k = 0; k < hold; k++) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1 || (!write && reg_rdata !== value))
+        fail($sformatf("reg_ack or reg_rdata of register %h changes while reg_req is held", address));
+    end
     reg_req <= 1'b0;
     do begin
       @(posedge reg_clk);
@@ -534,10 +554,13 @@ module ogm_tb;
 
   // resets
 
+  // rst_n changes at a falling edge, so that the design and the port monitor agree on the rising edges that
+  // sample it low, whatever order the simulator runs them in at an edge
   task automatic core_reset(int length);
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b0;
     repeat (length) @(posedge clk);
+    @(negedge clk);
     rst_n <= 1'b1;
   endtask
 
@@ -607,10 +630,13 @@ module ogm_tb;
     reg_read(REG_WARP_LAST, value);
     last = value;
     length = last - first + 1;
-    if (passes == 1 && length != 1024 && length != 2048)
-      fail($sformatf("one-pass warp writes over %0d cycles, expected 1024 (8 lanes) or 2048 (4 lanes)", length));
-    if (passes > 1 && length < 1024 * passes)
-      fail($sformatf("%0d-pass warp writes over %0d cycles, fewer than %0d", passes, length, 1024 * passes));
+    if (passes == 1) begin
+      if (length != 1024 && length != 2047)
+        fail($sformatf("one-pass warp writes over %0d cycles, expected 1024 (8 lanes) or 2047 (4 lanes)", length));
+      pass_cycles = int'(length);
+    end
+    if (passes > 1 && length < pass_cycles * passes)
+      fail($sformatf("%0d-pass warp writes over %0d cycles, fewer than %0d", passes, length, pass_cycles * passes));
     if (first <= last_odometry_cycle - release_cycle)
       fail($sformatf("WARP_FIRST %0d is not after the odometry transfer at CYCLE %0d", first, last_odometry_cycle - release_cycle));
   endtask
@@ -770,6 +796,16 @@ module ogm_tb;
         check_column(16 * word + x, 10);
       end
 
+    // path queries through words whose updates are still in flight
+    wait_ready();
+    start = cycle + 2;
+    for (int k = 0; k < 48; k++) begin
+      offer_evidence(beat(64 + k % 16, 20 + (k / 16) % 2, random_deltas()), start + k);
+      if (k % 3 == 0)
+        offer_path(request(20, 0, 1, 1), start + k);
+    end
+    quiesce();
+
     // the last update before odometry and the first after it, on one word
     for (int gap = 1; gap <= 2; gap++) begin
       wait_ready();
@@ -909,9 +945,64 @@ module ogm_tb;
     quiesce();
     check_touched_columns(columns);
     check_random_columns(columns);
+    check_column(0, $urandom_range(63));
+    check_column(127, $urandom_range(63));
+    check_column($urandom_range(127), 0);
+    check_column($urandom_range(127), 63);
+  endtask
+
+  // evidence that takes every slice of one cell from its model value to the given value
+  task automatic set_cell(int x, int y, byte value);
+    int remaining[8];
+    int delta;
+    logic [31:0] deltas;
+    bit more;
+    foreach (remaining[n])
+      remaining[n] = int'(value) - int'(model.cells[n][y][x]);
+    do begin
+      more = 1'b0;
+      foreach (remaining[n]) begin
+        delta = remaining[n] > 7 ? 7 : remaining[n] < -8 ? -8 : remaining[n];
+        deltas[4*n +: 4] = 4'(delta);
+        remaining[n] -= delta;
+        if (remaining[n] != 0)
+          more = 1'b1;
+      end
+      offer_evidence(beat(x, y, deltas));
+    end while (more);
+  endtask
+
+  // eight translations whose whole-cell x steps cover every residue modulo 8, so every lane takes each of the
+  // 16 cells of a row pair as its left cell. Sources alternate between 85 and -86 (01010101 and 10101010), and
+  // the second checked row sees the complement, so each selected bit is seen at 0 and at 1. The low bits of dx
+  // are ones and those of dy alternate between zeros and ones, so that a stray offset bit carries into a weight.
+  task automatic lane_sweep();
+    int row;
+    int dx;
+    int dy;
+    int fraction_x[8] = '{4, 12, 6, 10, 5, 11, 7, 9};
+    int fraction_y[8] = '{12, 4, 10, 6, 11, 5, 9, 7};
+    for (int step = 0; step < 8; step++) begin
+      row = 8 * step + step % 2;
+
+      // a band of four untouched rows, since earlier bands only move to lower rows
+      for (int y = row; y < row + 4; y++)
+        for (int x = 48 + step; x <= 64 + step; x++)
+          set_cell(x, y, ((x + y) % 2 == 0) == (y < row + 2) ? 8'sd85 : -8'sd86);
+      wait_offers();
+
+      dx = 256 * step + 16 * fraction_x[step] + 15;
+      dy = 16 * fraction_y[step] + (step % 2 == 0 ? 0 : 15);
+      warp_and_wait(odometry(dx, dy, 0));
+      for (int x = 48; x < 64; x++) begin
+        check_column(x, row);
+        check_column(x, row + 2);
+      end
+    end
   endtask
 
   task automatic test_rotation();
+    lane_sweep();
     rotation_case(0, 0, 4096, 8);
     rotation_case(0, 0, -4096, 4);
     rotation_case(0, 0, 4097, 8);
@@ -1470,6 +1561,9 @@ module ogm_tb;
     longint high;
     longint first;
     longint last;
+    logic [31:0] high_word;
+    int place;
+    bit reached;
 
     // reset values
     check_register(REG_ID, ID_VALUE, "ID");
@@ -1551,6 +1645,7 @@ module ogm_tb;
     random_traffic(600, 12);
     offer_odometry(odometry(300, 200, 1500), cycle + 200);
     result_stall_percent = 20;
+    register_pace = 3;
     for (int k = 0; k < 12; k++) begin
       check_register(REG_ID, ID_VALUE, "ID");
       check_register(REG_THRESHOLD, 32'd0, "THRESHOLD");
@@ -1573,6 +1668,35 @@ module ogm_tb;
     // a debug read sets its done bit, and the data registers hold the column
     check_column(127, 63);
     check_touched_columns(2);
+
+    // a second DEBUG_ADDR write while the first read waits for a warp replaces its address
+    offer_odometry(odometry(-200, 100, 20000));
+    wait_offers();
+    place = 128 * 5 + 3;
+    for (int k = 0; k < 1000 && (model.column(place % 128, place / 128) == 0 ||
+                                 model.column(place % 128, place / 128) == model.column(3, 5)); k++)
+      place = $urandom_range(128 * 64 - 1);
+    if (model.column(place % 128, place / 128) == model.column(3, 5))
+      fail("no column differs from (3, 5) after the warp");
+    wait_status(STATUS_WARP, 1'b1, 200, reached);
+    reg_write_value(REG_DEBUG_ADDR, {18'd0, 6'd5, 1'b0, 7'd3});
+    reg_write_value(REG_DEBUG_ADDR, {18'd0, 6'(place / 128), 1'b0, 7'(place % 128)});
+    read_status(status);
+    if (!status[STATUS_WARP])
+      fail("the warp ended before the second DEBUG_ADDR write could be checked");
+    if (status[STATUS_DEBUG_DONE])
+      fail($sformatf("STATUS %h shows a debug read done during a warp", status));
+    wait_status(STATUS_DEBUG_DONE, 1'b1, 1000, reached);
+    if (!reached)
+      fail("the replaced debug read is never done");
+    reg_read(REG_DEBUG_DATA0, value);
+    reg_read(REG_DEBUG_DATA1, high_word);
+    if ({high_word, value} !== model.column(place % 128, place / 128))
+      fail($sformatf("replaced debug read of (%0d, %0d) gives %h, expected %h", place % 128, place / 128,
+                     {high_word, value}, model.column(place % 128, place / 128)));
+    check_register(REG_DEBUG_ADDR, {18'd0, 6'(place / 128), 1'b0, 7'(place % 128)}, "DEBUG_ADDR");
+    wait_frames(model.frames);
+    register_pace = 0;
 
     // capture pulses in test mode, one and then two at speed
     capture_test(1'b0);
@@ -1604,22 +1728,29 @@ module ogm_tb;
     reg_write_value(REG_CTRL, 32'd1);
     model.clear();
     touched.delete();
-    wait_status(STATUS_BIST_ACTIVE, 1'b1, 400, reached);
-    if (!reached)
-      fail("STATUS never shows BIST active");
 
-    // transfers during BIST wait, then act on the cleared grid
+    // transfers after the acknowledge wait, then act on the cleared grid
     for (int k = 0; k < 6; k++)
       offer_evidence(beat(10 + k, 50, same_deltas(-3 + k)));
     offer_path(request(50, 0, 1, 7));
+    read_status(status);
+    if (!status[STATUS_BIST_ACTIVE] || status[STATUS_BIST_DONE])
+      fail($sformatf("STATUS %h after a BIST request, expected requested and not done", status));
+
+    // a second request while the first is pending or running is ignored
+    wait_status(STATUS_WARP, 1'b0, 400, reached);
+    reg_write_value(REG_CTRL, 32'd1);
+
     wait_status(STATUS_BIST_DONE, 1'b1, 2000, reached);
     if (!reached)
       fail("STATUS never shows BIST done");
     if (cycle - requested < BIST_CYCLES)
       fail($sformatf("BIST done after %0d cycles, fewer than %0d", cycle - requested, BIST_CYCLES));
-    read_status(status);
-    if (status[STATUS_BIST_ACTIVE] || !status[STATUS_BIST_DONE] || status[15:8] != 0 || !status[STATUS_READY])
-      fail($sformatf("STATUS %h after BIST, expected done without fails", status));
+    for (int k = 0; k < 4; k++) begin
+      read_status(status);
+      if (status[STATUS_BIST_ACTIVE] || !status[STATUS_BIST_DONE] || status[15:8] != 0 || !status[STATUS_READY])
+        fail($sformatf("STATUS %h after BIST, expected done without fails and no second run", status));
+    end
     if (during_warp)
       wait_frames(model.frames);
     quiesce();
@@ -1670,6 +1801,8 @@ module ogm_tb;
   endtask
 
   task automatic test_bist();
+    logic [31:0] status;
+    bit reached;
     fill_grid(800, 12);
     quiesce();
     bist_and_check(1'b0);
@@ -1695,6 +1828,28 @@ module ogm_tb;
 
     // rst_n alone after BIST and during it
     bist_under_core_reset();
+
+    // a request during the clear pass runs after it, ahead of the first transfers
+    fill_grid(200, 4);
+    quiesce();
+    core_reset(CORE_RESET_CYCLES);
+    offers_at_release();
+    for (int k = 0; k < 10; k++)
+      offer_evidence(beat(60 + k, 12, random_deltas()));
+    offer_path(request(12, 0, 0, 1));
+    reg_write_value(REG_CTRL, 32'd1);
+    if (since_release < 0 || since_release > CLEAR_CYCLES)
+      fail($sformatf("BIST request not made during the clear pass (%0d cycles after the release)", since_release));
+    wait_status(STATUS_BIST_DONE, 1'b1, 2000, reached);
+    if (!reached)
+      fail("STATUS never shows BIST done after a request in the clear pass");
+    if (since_release < CLEAR_CYCLES + BIST_CYCLES)
+      fail($sformatf("BIST done %0d cycles after the release, before the clear pass and BIST could end", since_release));
+    read_status(status);
+    if (status[STATUS_BIST_ACTIVE] || !status[STATUS_BIST_DONE] || status[15:8] != 0 || !status[STATUS_READY])
+      fail($sformatf("STATUS %h after BIST from the clear pass, expected done without fails", status));
+    quiesce();
+    check_touched_columns(8);
   endtask
 
   task automatic test_random();
@@ -1702,6 +1857,7 @@ module ogm_tb;
     for (int round = 0; round < 5; round++) begin
       valid_gap_percent = $urandom_range(40);
       result_stall_percent = $urandom_range(60);
+      register_pace = $urandom_range(3);
       random_traffic(300 + $urandom_range(300), 4 + $urandom_range(8));
       fill_grid(100, 4);
       for (int k = 0; k < 1 + (round % 2); k++) begin
