@@ -265,9 +265,11 @@ if { !$estimate } {
   set_propagated_clock [all_clocks]
 }
 
-# port budget references
+# port budget references and boundary skew
 # Both means are printed for each reference, of every register in the
-# session and of the top's own.
+# session and of the top's own, and for each clock that reaches the
+# partitions the skew across the boundary, the top's mean less the
+# partitions' mean (a positive skew launches late into the partitions).
 if { ![array exists ::clock_arrival::chosen] || [array size ::clock_arrival::chosen] == 0 } {
   fail "the SDC picked no register for its port budgets"
 }
@@ -275,9 +277,12 @@ foreach chosen [array names ::clock_arrival::chosen] {
   lassign [split $chosen ,] clock reference
   lassign [::clock_arrival::measure $clock] name pins means
   set top {}
+  set partitions {}
   dict for {pin corners} $pins {
     if { ![string match u_slice* [get_full_name $pin]] } {
       lappend top [lindex [dict values $corners] 0]
+    } else {
+      lappend partitions [lindex [dict values $corners] 0]
     }
   }
   if { [llength $top] == 0 } {
@@ -287,6 +292,12 @@ foreach chosen [array names ::clock_arrival::chosen] {
   puts [format "flat-timing %s %s budget reference %s on %s, mean of all %d registers %.1f ps, of the top's %d %.1f ps" \
     $corner $mode $reference $clock [dict size $pins] [expr { [lindex [dict values $means] 0] * 1e12 }] \
     [llength $top] [expr { $top_mean * 1e12 }]]
+  if { [llength $partitions] > 0 } {
+    set partition_mean [expr { [tcl::mathop::+ {*}$partitions] / [llength $partitions] }]
+    puts [format "flat-timing %s %s boundary skew on %s %.1f ps, the top's %d registers at %.1f ps, the partitions' %d at %.1f ps" \
+      $corner $mode $clock [expr { ($top_mean - $partition_mean) * 1e12 }] [llength $top] [expr { $top_mean * 1e12 }] \
+      [llength $partitions] [expr { $partition_mean * 1e12 }]]
+  }
 }
 
 # unconstrained and unclocked
