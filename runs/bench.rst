@@ -2,17 +2,18 @@
 Bench, coverage and mutants
 ===========================
 
-The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` (``-j 2``), ``--only mutants,coverage`` (``-j 3``) and ``--only gatesim`` (``-j 3``) at both levels.
-The bench is that of the change that brings back the stricter register-port checks and adds the lane sweep (below).
+The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` (``-j 2``) and ``--only mutants,coverage`` (``-j 3``) at both levels.
+The bench is that of the change that adds exact copies to the lane sweep (below).
+Gate simulation (``--only gatesim``, ``-j 3``) was last run with the bench before that change, which differs only in the ``rotation`` run, and has not been run with this one.
 The partition is tested where it stands, through the top's bench (instances ``dut.u_slice0`` to ``dut.u_slice7``).
 
 ======================  ============  =============  ==============================================
 check                   ogm           ogm_slice      note
 ======================  ============  =============  ==============================================
-bench                   16 of 16      14 of 14       eleven runs, 416 us simulated in all
+bench                   16 of 16      14 of 14       eleven runs, 470 us simulated in all
 coverage                pass          pass           lines and branches at least 90%
 mutants                 pass          pass           survivors below
-gatesim                 22 of 22      22 of 22       synthesized and final netlists
+gatesim                 22 of 22      22 of 22       bench of d3191d5, synthesized and final netlists
 ======================  ============  =============  ==============================================
 
 The workload run printed::
@@ -26,23 +27,64 @@ and ``bench_warp_cycles=1024``.
 =========  ===================================  ==========  =========================  =====================
 level      folder                               bench       all                        control
 =========  ===================================  ==========  =========================  =====================
-ogm        tbh4.top.bench, tbh4.top.mutants     16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
-ogm_slice  tbh4.slice.bench, .slice.mutants     14 of 14    28 of 30, 93.3 %           17 of 20, 85 %
+ogm        tbh5.top.bench, tbh5.top.mutants     16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
+ogm_slice  tbh5.slice.bench, .slice.mutants     14 of 14    29 of 30, 96.7 %           17 of 20, 85 %
 =========  ===================================  ==========  =========================  =====================
 
 The command's summary lines::
 
-    PASS  bench        16 of 16 items passed, 171 s      (ogm, tbh4.top.bench)
-    PASS  coverage     3 of 3 items passed, 303 s        (ogm, tbh4.top.mutants)
-    PASS  mutants      2 of 2 items passed, 767 s
-    PASS  gatesim      22 of 22 items passed, 305 s      (ogm, tbh4.top.gatesim)
-    PASS  bench        14 of 14 items passed, 157 s      (ogm_slice, tbh4.slice.bench)
-    PASS  coverage     3 of 3 items passed, 272 s        (ogm_slice, tbh4.slice.mutants)
-    PASS  mutants      2 of 2 items passed, 425 s
-    PASS  gatesim      22 of 22 items passed, 406 s      (ogm_slice, tbh4.slice.gatesim)
+    PASS  bench        16 of 16 items passed, 158 s      (ogm, tbh5.top.bench)
+    PASS  coverage     3 of 3 items passed, 272 s        (ogm, tbh5.top.mutants)
+    PASS  mutants      2 of 2 items passed, 760 s
+    PASS  gatesim      22 of 22 items passed, 305 s      (ogm, tbh4.top.gatesim, bench of d3191d5)
+    PASS  bench        14 of 14 items passed, 146 s      (ogm_slice, tbh5.slice.bench)
+    PASS  coverage     3 of 3 items passed, 274 s        (ogm_slice, tbh5.slice.mutants)
+    PASS  mutants      2 of 2 items passed, 419 s
+    PASS  gatesim      22 of 22 items passed, 406 s      (ogm_slice, tbh4.slice.gatesim, bench of d3191d5)
 
 Coverage at the top is 100 % of lines (955 of 955) and 99.254 % of branches (399 of 402), and at the partition 100 % of both (329 lines, 96 branches).
 At the partition one mutant of the draw (a macro's chip enable stuck at 1) was set aside by the command's rule for RAM pins and redrawn, as before.
+
+Exact copies
+============
+
+A step of the lane sweep (below) puts 16 to 144 of 256 on each of the four cells, so a wrong bit 0 to 3 of a cell changes the output only where the weighted sum crosses a rounding step.
+With that bench one mutant of the partition's draw survived (survivor 24 in build/signoff/tbh4.slice.mutants)::
+
+    rtl/ogm_warp_lane.sv:80: bit 0 of '{8{column[j]}} & even_rows[8*j +: 8]' stuck at 0 in 'even_left |= ...', in the logic of u_warp.g_lane[4].u_lane.even_left (Yosys's $or, pin B, bit 0 of 8)
+
+The ``rotation`` run now follows the lane sweep with eight exact copies, one-pass translations with ``dtheta`` 0, ``dy`` 0 and ``dx`` of 0 to 7 whole cells.
+Both fractions are then zero, and a lane writes the left cell of its base row unchanged, because the lane's sum is 256 times that cell plus 128.
+Before each copy an even row and the odd row below it are written (rows 4 and 5 in the first step, eight rows further on in each step after it), from column 48 on and shifted by the step.
+Their cells hold 85 and -86 (55 and AA), alternating along x, along y and between neighbouring slices.
+Columns 48 to 63 of both rows are read after the copy.
+Over the eight steps every lane takes each of the 16 cells of the row pair as its left cell, in an even and in an odd row, and every read shows each bit at 0 in one slice and at 1 in the next.
+A partition mutant acts in all eight instances and is seen with both values.
+A lane mutant of the top's draw lies in one instance, which holds one slice, and there each bit of a given lane, cell and row parity is seen at one value only.
+
+The copies take 256 debug reads.
+They bring the ``rotation`` run from 136 us to 190 us of simulation, and the eleven runs together from 416 us to 470 us (the top's bench check reports rtl_simulation_s 4.5 s).
+
+The mutant was put by hand into a scratch copy of the lane module, in lane 4 of every slice with the column j chosen at run time, and the ``rotation`` run was built with Verilator against it, once with the bench of d3191d5 and once with this bench (build/tbh5_scratch):
+
+=====================  ================================  ======================
+column j               bench of d3191d5                  this bench
+=====================  ================================  ======================
+none                   passes                            passes
+0, 6, 7, 14, 15        passes                            fails in the copies
+1, 9                   fails in the lane sweep           fails in the lane sweep
+2 to 5, 8, 10 to 13    fails in a later rotation case    fails in the copies
+=====================  ================================  ======================
+
+In the partition's draw the mutant is now caught, at the same read as the scratch run with j = 15 (build/signoff/tbh5.slice.mutants)::
+
+    24,all,caught,test=rotation,rtl/ogm_warp_lane.sv:80: ...even_left...
+        ERROR at 82874.3 ns (cycle 82874): column (60, 28) reads aa54aa54aa54aa54, expected aa55aa55aa55aa55
+
+The copies were seen to fail once on a deliberately wrong expectation, in a scratch copy of the bench built with Verilator against the RTL (not committed), which flipped bit 0 of slice 0 of cell (55, 29) in the model for the reads after the fourth copy::
+
+    ERROR at 81430.2 ns (cycle 81430): column (55, 29) reads aa55aa55aa55aa55, expected aa55aa55aa55aa54
+    BENCH FAIL: 1 errors in test rotation
 
 Register-port checks and lane sweep
 ===================================
@@ -103,7 +145,7 @@ The two lane mutants were also put into a scratch copy of the lane module, in ev
 
 The pacing draws a random number before every register access, even at a pacing of zero, so the random content of every run has moved.
 All runs still pass, and at the partition one caught mutant (``rtl/ogm_warp_lane.sv:122``) is now caught by ``rotation`` instead of ``workload``.
-Another, which only ``test=random,seed=3`` had caught, now survives (below).
+Another, which only ``test=random,seed=3`` had caught, then survived, and the exact copies now catch it (above).
 
 Reset edge in gate simulation
 =============================
@@ -145,15 +187,8 @@ The capture tests catch two mutants of the top's draw: the core's capture enable
 Survivors
 =========
 
-At the top the survivors are the same as in the runs before this change.
-At the partition one more survives, in the warp lanes, and inputs can reach it:
-
-- ``rtl/ogm_warp_lane.sv:80``, bit 0 of one column's term of ``even_left`` stuck at 0 in lane 4 (partition draw, survivor 24).
-  A bit 0 of a cell moves the sum s by the cell's weight only, and the output (s + 128) >> 8 changes only where that crosses a rounding step.
-  The sweep puts between 16 and 144 of 256 on each cell, so it exposes bits 0 to 3 only where the rounding allows, and the random content that had caught this mutant in ``test=random,seed=3`` has moved.
-  An exact copy (both fractions zero) exposes every bit of the left cell of the base row. It needs its own steps, with checked rows of both parities and both contents, about 256 more debug reads, and has not been added yet.
-
-No input of the top reaches any of the other survivors, for the reasons below, which were argued again from the RTL.
+The survivors at both levels are the eight of the runs before the lane sweep (build/signoff/tbhelp3.top.mutants and tbhelp3.slice.mutants).
+No input of the top reaches any of them, for the reasons below, which were argued from the RTL for the earlier runs and not again for this bench.
 
 - ``rtl/ogm_warp.sv:152``, ``window_word[0]`` stuck at 1 in the even word select (top draw, survivor 4).
   It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output.
@@ -180,10 +215,12 @@ Before this change
 =========  ===================================  =====================  =====================
 level      folder                               all                    control
 =========  ===================================  =====================  =====================
+ogm        tbh4.top.mutants                     27 of 30, 90.0 %       19 of 20, 95 %
+ogm_slice  tbh4.slice.mutants                   28 of 30, 93.3 %       17 of 20, 85 %
 ogm        tbhelp3.top.mutants                  27 of 30, 90.0 %       19 of 20, 95 %
 ogm_slice  tbhelp3.slice.mutants                29 of 30, 96.7 %       17 of 20, 85 %
 =========  ===================================  =====================  =====================
 
-Both runs used the bench of commit 7af277e on the same RTL, so the draw is the same as above.
-The top's mutant check then reported FAIL only because a pending row no longer covered a failing item; that row has since been removed.
+The tbh4 runs used the bench of d3191d5 (the lane sweep without the copies), and the tbhelp3 runs that of commit 7af277e, both on the same RTL, so the draw is the same as above.
+The top's mutant check in tbhelp3 reported FAIL only because a pending row no longer covered a failing item; that row has since been removed.
 With the stricter checks alone, on the RTL of commit c25b5fe, the top's draw caught 24 of 30 and the check failed (``FAIL  mutants  1 of 2 items passed, 477 s``).

@@ -951,14 +951,14 @@ module ogm_tb;
     check_column($urandom_range(127), 63);
   endtask
 
-  // evidence that takes every slice of one cell from its model value to the given value
-  task automatic set_cell(int x, int y, byte value);
+  // evidence that takes every slice of one cell from its model value to the given column
+  task automatic set_column(int x, int y, logic [63:0] value);
     int remaining[8];
     int delta;
     logic [31:0] deltas;
     bit more;
     foreach (remaining[n])
-      remaining[n] = int'(value) - int'(model.cells[n][y][x]);
+      remaining[n] = int'(signed'(value[8*n +: 8])) - int'(model.cells[n][y][x]);
     do begin
       more = 1'b0;
       foreach (remaining[n]) begin
@@ -988,7 +988,7 @@ module ogm_tb;
       // a band of four untouched rows, since earlier bands only move to lower rows
       for (int y = row; y < row + 4; y++)
         for (int x = 48 + step; x <= 64 + step; x++)
-          set_cell(x, y, ((x + y) % 2 == 0) == (y < row + 2) ? 8'sd85 : -8'sd86);
+          set_column(x, y, ((x + y) % 2 == 0) == (y < row + 2) ? {8{8'h55}} : {8{8'hAA}});
       wait_offers();
 
       dx = 256 * step + 16 * fraction_x[step] + 15;
@@ -1001,8 +1001,29 @@ module ogm_tb;
     end
   endtask
 
+  // exact copies (both fractions zero) over the x steps of the lane sweep, whose weights can hide bits 0 to 3 of
+  // a cell in the rounding. Every lane passes its left cell of an even and an odd row through unchanged, and
+  // neighbouring slices hold 85 and -86, which puts each bit at 0 in one slice and at 1 in the next.
+  task automatic copy_sweep();
+    int row;
+    for (int step = 0; step < 8; step++) begin
+      row = 8 * step + 4;
+      for (int y = row; y < row + 2; y++)
+        for (int x = 48 + step; x < 64 + step; x++)
+          set_column(x, y, (x + y) % 2 == 0 ? 64'h55AA_55AA_55AA_55AA : 64'hAA55_AA55_AA55_AA55);
+      wait_offers();
+
+      warp_and_wait(odometry(256 * step, 0, 0));
+      for (int x = 48; x < 64; x++) begin
+        check_column(x, row);
+        check_column(x, row + 1);
+      end
+    end
+  endtask
+
   task automatic test_rotation();
     lane_sweep();
+    copy_sweep();
     rotation_case(0, 0, 4096, 8);
     rotation_case(0, 0, -4096, 4);
     rotation_case(0, 0, 4097, 8);
