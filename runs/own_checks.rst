@@ -83,7 +83,7 @@ Sign-off at the top, which times these pins against the views, is therefore opti
 
 A probe of the IR map's partition part on the same partition database (scratch runs, not committed) found why the earlier map failed: its worst own drop, 18.0 mV on VSS, lay on a row segment at the east edge near (171.6, 19.4) um, where sign-off's own drop analysis of the partition has 0.66 mV. The layer and via resistances in the map's session were the same as sign-off's, and feeding the partition from points where the top's M7 straps cross its M6 pins gave 19.4 mV, so neither explained it. The power did: the static activity put 84.6 mW on the partition's logic, which the map then scaled to the plan's 27.9 mW, and spread it unlike the workload. With each instance's power from sign-off's workload run (build/signoff/ogm_slice/power/instances.tsv), the worst own drop moved to the cells where sign-off has its worst, at 0.502% and 0.561%. The map now takes those measured powers by default (``IR_POWER=measured``); ``IR_POWER=static`` repeats the earlier map.
 
-The map also draws each instance on each rail and writes a table of each one's worst drop and its place in the top (``build/own/ir_map/instances.tsv``). The copy in runs/ir_map_instances.tsv is from the run on the four-pass ECO layout (10ea276) and names the script, its commit, the databases and that layout (given as ``IR_RUN``) in its first line. Each partition instance is drawn at 4 pixels a micron in the top's orientation (``u_slice7.VDD.png`` and so on) with its summed drop at 1.25 times the warp-pass power, on the colours of the other maps (blue at no drop, green at half the limit, yellow at the limit, red at twice it). The partition's M6 supply pins of that rail, which feed its own solve, are drawn in grey, the bump feed points over the instance in magenta, and its worst place is framed in black. ``ogm.VDD.png`` and ``ogm.VSS.png`` show the whole die at 1 pixel a micron with every bump feed point of the rail.
+The map also draws each instance on each rail and writes a table of each one's worst drop and its place in the top (``build/own/ir_map/instances.tsv``). The copy in runs/ir_map_instances.tsv is now from the run on the layout of the flow of 4922c64 (below) and names the script, its commit, the databases and that layout (given as ``IR_RUN``) in its first line. Each partition instance is drawn at 4 pixels a micron in the top's orientation (``u_slice7.VDD.png`` and so on) with its summed drop at 1.25 times the warp-pass power, on the colours of the other maps (blue at no drop, green at half the limit, yellow at the limit, red at twice it). The partition's M6 supply pins of that rail, which feed its own solve, are drawn in grey, the bump feed points over the instance in magenta, and its worst place is framed in black. ``ogm.VDD.png`` and ``ogm.VSS.png`` show the whole die at 1 pixel a micron with every bump feed point of the rail.
 
 The top's grid gives one drop for each instance and rail, read at the terminal where the solver joins the instance to its pins, so each instance's picture is the partition's own map raised by that figure. Every instance therefore has its worst at the same cell of the partition (``u_banks/place2779`` on VDD, ``clkbuf_3_7_0_u_warp/warp_clk`` on VSS), and only its place and the top's share change. How the top's drop varies along the pins of one instance is not modelled. The top's own cells are now held to the same limit as the instances.
 
@@ -109,3 +109,20 @@ A table check (scripts/ir_map/check_table.sh) ends the run. It takes the partiti
    Summed VDD drop of ``u_slice7``, the worst instance, at 1.25 times the warp-pass power on the four-pass ECO layout. Grey lines are the partition's VDD pins, magenta squares the bump feed points, the black frame its worst place.
 
 The scan controllers' capture_start registers are on the chains, so every pattern must load them with 0 to get a capture pulse; a pattern that loads a 1 was not simulated.
+
+On the layout of the flow of 4922c64
+====================================
+
+The own checks that read the top's layout were run on the layout of the flow of commit 4922c64 (scratch top8 with its four-pass ECO, runs/top_closure.rst), with the scripts of commit d3191d5:
+
+==============  ============================================================================================
+check           result
+==============  ============================================================================================
+drc-sram        PASS, all 9,334 markers that sign-off's DRC counts (M4.W.3 9,226, M4.S.2 108) on SRAMs
+ir-map          PASS, worst u_slice7 VDD 1.665% + 0.502% = 2.167%, the top's own cells 1.064% (VDD)
+scan-shift-top  chains traced: 16 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36 lockup latches
+flat-timing     FAIL: slow func PASS (setup +11.49 ps), hold at the east port registers, down to -22.61 ps
+==============  ============================================================================================
+
+The IR figures equal those of the four-pass layout of 10ea276 to within 0.003%, as the grid and the bumps did not change; runs/ir_map_instances.tsv holds this run's table.
+

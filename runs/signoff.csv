@@ -1,25 +1,25 @@
 name,figure,value
 ogm,bench_integrate_cycles,1024
 ogm,bench_warp_cycles,1024
-ogm,bench_warp_end_ns,5883.5
-ogm,bench_warp_start_ns,4860.5
-ogm,cell_area_um2,2334.04
+ogm,bench_warp_end_ns,5928.5
+ogm,bench_warp_start_ns,4905.5
+ogm,cell_area_um2,2341.69
 ogm,core_area_um2,193755
 ogm,die_area_um2,198149
 ogm,excepted_endpoints,400
 ogm,exceptions,21
-ogm,hold_slack_ns,0.001103
+ogm,hold_slack_ns,-0.022626
 ogm,max_delays_ns,1
 ogm,period_ns,1
-ogm,power_mw,239.7
-ogm,setup_slack_ns,0.004153
+ogm,power_mw,240.193
+ogm,setup_slack_ns,0.008914
 ogm,synth_cells,12994
 ogm,timed_endpoints,11740
-ogm,wire_length_um,237912
+ogm,wire_length_um,234770
 ogm_slice,bench_integrate_cycles,1024
 ogm_slice,bench_warp_cycles,1024
-ogm_slice,bench_warp_end_ns,5883.5
-ogm_slice,bench_warp_start_ns,4860.5
+ogm_slice,bench_warp_end_ns,5928.5
+ogm_slice,bench_warp_start_ns,4905.5
 ogm_slice,cell_area_um2,3959.68
 ogm_slice,core_area_um2,18662.4
 ogm_slice,die_area_um2,19712.2
@@ -27,7 +27,7 @@ ogm_slice,excepted_endpoints,0
 ogm_slice,exceptions,2
 ogm_slice,hold_slack_ns,0.017836
 ogm_slice,period_ns,1
-ogm_slice,power_mw,29.1128
+ogm_slice,power_mw,29.1827
 ogm_slice,setup_slack_ns,0.041534
 ogm_slice,synth_cells,28489
 ogm_slice,timed_endpoints,9178

@@ -1,0 +1,155 @@
+=====================================
+Top closure on the views with OCV
+=====================================
+
+These runs move the top's flow and sign-off onto the partition views with OCV, balance the top's clock tree to the partitions' registers, lay the scan chains' port wires along the spine, and settle the port budgets' reference in flat timing.
+Scratch builds top6, top7 and top8 start from one synthesis and placement of the flow of commit 4922c64 (8 threads), and differ from the clock tree step on as given below.
+
+Global route stall on the views with a 60 ps input limit
+========================================================
+
+The scratch top built on the first views with OCV (commit be90dbd, runs/index.rst row (f)) stood in its global route step's last incremental route for 1 h 40 min until it was stopped.
+A replay of that step from the same clock tree database (4 threads) saved the database after timing repair and again after detailed placement::
+
+    probe: repair_timing added 356 instances, changed masters of 329
+    probe: detailed placement moved 1947 instances that existed before repair_timing
+    global_route -end_incremental -verbose ...
+    [INFO GRT-0009] rerouting 3163 nets.
+
+The incremental route had not ended after 32 minutes when the replay was stopped.
+A full global route of the saved database ended in 5 min 8 s with congestion allowed::
+
+    Total          7319626        450314            6.15%             7 /  5 / 605
+
+Of the 605 overflowing edges, 599 lie between x 600 and 650 um and y 100 and 160 um, in the 11.9 um spine in front of the pins of ``u_slice3`` and ``u_slice7``, the column farthest from ``u_xform``.
+Those views limited every partition input to 60 ps, which placement repair met with 1,161 buffers on 501 nets and the clock tree step's repair with 348 more on 22 nets; the global route step's setup repair then added 356 cells and moved 1,947 in that spine.
+The incremental route kept rerouting where a full route gives up with the overflow reported.
+
+The views with OCV now table each input's setup over the edge at the pin, from 10 to 320 ps (commit 6683663), and carry the library's 320 ps as the inputs' limit.
+Repair then pays for a slow edge only where setup needs it: on those views the global route step of top6 ended in 2 min 48 s with 9 buffers and 107 hold buffers added by its timing repair.
+
+Clock balance across the boundary
+=================================
+
+The clock tree step balanced the top's registers to the partitions' clock pins plus the view's ``max_clock_tree_path``, 397.2 ps at SS, which is the partition's latest register.
+The partition's registers follow their pin by 346.9 ps on average at SS, 211.4 ps at FF (ogm_slice_CORNER_clock.tsv, written by the views' script).
+On the four-pass ECO layout of 10ea276, flat timing at SS put the top's 2,276 clk registers at 871.2 ps and all 19,404 at 823.7 ps, so the partitions' own at about 817 ps, 54 ps before the top's.
+The clock tree step now targets the registers' mean (commit 4922c64)::
+
+    before: ogm partition latency: pins 531.2 ps, insertion 397.2 ps, registers 904.1 ps, 1166.1 ps before 22 delay buffers were removed
+    after:  ogm partition latency: pins 532.1 ps, insertion 346.9 ps, registers 876.5 ps, 1164.7 ps before 24 delay buffers were removed
+
+Scan chain port wires
+=====================
+
+With the top's registers 28 ps earlier, the output budget of ``scan_out``, counted from the top's mean, moved 28 ps closer to the partitions' chain ends, and top6 missed it by up to 93 ps at the global route step::
+
+    scan_out[5] from u_slice2: wire4886/Y -> wire8059/A 74.03 ps of wire, 222.84 ps slew; wire8059/Y -> wire4885/A 68.12 ps, 206.08 ps slew
+
+Placement repair had buffered these nets wherever the partitions left room, and the chains ran up to 450 um where the spine and a channel give 316 um.
+port_repeaters.tcl now lays each chain from a partition's scan output to its port again along the shortest spine-and-channel route with a BUFx12f every 70 um (top7: 16 chains, 46 repeaters removed, 68 placed).
+The same held for the scan inputs, whose func-mode budget reaches the first register of each chain: top7 missed ``u_distrib/odom_store[1][2]`` SI by 33.4 ps through five repeaters over 328 um.
+Chains from a scan input longer than 100 um are laid the same way (top8: 30 chains, 83 repeaters removed, 106 placed).
+
+=====  ====================================  ==========  ==========  ========
+build  clock tree step                       WNS (ps)    TNS (ps)    hold
+=====  ====================================  ==========  ==========  ========
+base   plain views, target 397.2 ps          -62.3       -464        -1.8
+top6   views with OCV, target 346.9 ps       -82.9       -709        -7.4
+top7   as top6, scan output chains laid      -33.4       -177        -13.6
+top8   as top7, scan input chains laid       -17.0       -92         -3.0
+=====  ====================================  ==========  ==========  ========
+
+The figures are the global route step's own (estimated parasitics, SS setup, FF hold); base is the working build's fifth layout on the plain views.
+At top8's global route the warp inputs had +11.7 ps (``u_slice0/warp_origin_x[18]``) against the views with OCV; the misses left were the west port registers ``stereo_credits`` (-17.0 ps), ``scan_out[15]`` and ``scan_out[7]`` (-13.7 and -3.4 ps), and hold at ``odom_word`` (-3.2 ps), the port registers that the ECO's first two passes set.
+
+Port budget reference
+=====================
+
+Flat timing counted the port budgets from the register nearest the mean of every register, 47.4 ps before the mean of the top's own at SS, where sign-off, with the partitions as views, takes the top's registers alone.
+doc/interface.rst now names the top's own registers, and the flat script's run-time SDC asks for the register nearest their mean (commit 0b54976).
+On the four-pass ECO layout of 10ea276:
+
+=========================  ==========  ==========
+flat timing                before      after
+=========================  ==========  ==========
+slow func setup            -24.62      -24.62
+slow func hold             -27.05      +18.79
+slow shift hold            -35.94      +8.23
+fast func hold             -8.46       +2.24
+fast shift hold            -17.14      +1.10
+=========================  ==========  ==========
+
+Routed layout and ECO
+=====================
+
+top8 was routed (0 router violations) and given the four-pass ECO of the Makefile by a scratch copy of its recipe (same scripts and settings, 8 threads); it is the flow of commit 4922c64, and its databases now stand in the working build's ``base`` and ``eco`` folders with the stamps of that commit's inputs.
+Its flow's final report before the ECO gave -25.1 ps setup and -2.6 ps hold.
+The ECO's size against the four-pass layout of 10ea276:
+
+================================  ===========================  ===========================
+pass                              10ea276                      top8 (4922c64)
+================================  ===========================  ===========================
+1 and 2, port register leaves     22 leaves with 29 delay      11 leaves with 20 delay
+                                  buffers, 4 hung earlier      buffers, 6 hung earlier
+3, shift hold and output chains   8 hold buffers, 2 chains     25 hold buffers on 18 pins,
+                                  moved                        no chain moved, 43 nets
+4, repair on extraction           7 cells added, 27 changed,   1 cell added, 3 resized,
+                                  77 nets                      8 nets
+================================  ===========================  ===========================
+
+Pass 1 found the port registers up to 98.5 ps from the mean at SS (82.0 ps on the fifth layout), most of them early: the clock tree step still lifts every port register's leaf one buffer, which the new balance no longer needs.
+
+Sign-off of the layout (``signoff run``, build/signoff/ogm_top8 and the recorded run in build/signoff/ogm)::
+
+    FAIL  slack        26 of 30 items passed, 301 s
+            fail hold/func/FF: -0.011942 ns (at least 0), odom_data[44] to odom_word[44]$_DFF_P_/D; 47 of 5774 endpoints miss, by 0.2582 ns in all
+            fail hold/shift/SS: -0.015226 ns (at least 0), odom_valid to odom_event$_SDFF_PN0_/D; 1 of 5807 endpoints miss, by 0.01523 ns in all
+            fail hold/shift/TT: -0.004072 ns (at least 0), odom_valid to odom_event$_SDFF_PN0_/D; 1 of 5807 endpoints miss, by 0.004072 ns in all
+            fail hold/shift/FF: -0.022626 ns (at least 0), odom_data[44] to odom_word[44]$_DFF_P_/D; 49 of 5807 endpoints miss, by 0.7726 ns in all
+    figures: ... setup_slack_ns=0.008914 hold_slack_ns=-0.022626 ... power_mw=239.63 ... cell_area_um2=2341.7 wire_length_um=2.3477e+05
+
+The recorded run on the working build (``signoff run signoff/ogm.toml --record``, after the partition's own recorded run with the bench of 1015ea1) gives the same slack and SIGNOFF OPEN, with 240.19 mW (the partition's run now counts 29.18 mW) and IR 1.523%.
+Every other check passes but DRC, which stays on its 'tool:' row (``make drc-sram``: all 9,334 counted markers on the partitions' SRAMs).
+Setup is now met against the views with OCV at every corner and mode (+8.9 ps), where the four-pass layout of 10ea276 missed it by 10.2 ps on the scalar views with OCV.
+The hold misses are the east port registers' inputs.
+The first two passes put up to three delay buffers in front of those registers' clock leaves to bring them onto the mean at SS, which leaves them late at FF against inputs whose minimum budget is 0.
+Pass 3 left their hold buffers out, because its cost model charges 30 ps of setup a buffer (``odom_word[44]`` needed four with 77.7 ps of setup), and pass 4 repairs hold without margin on its own extraction, which put the miss at -2.6 ps where sign-off puts it at -11.9 ps.
+
+Flat timing
+===========
+
+The flat script now also prints the skew across the boundary, the top's registers' mean less the partitions'.
+On the four-pass layout of 10ea276 and on top8 before its ECO it is derived from the printed means; after the ECO the script prints it::
+
+    flat-timing slow func boundary skew on clk 32.5 ps, the top's 2276 registers at 835.3 ps, the partitions' 17128 at 802.8 ps
+    flat-timing fast func boundary skew on clk 14.5 ps, the top's 2276 registers at 487.1 ps, the partitions' 17128 at 472.6 ps
+
+(the partitions' count takes in their SRAMs' clock pins).
+
+=================================  ================  ================  ================
+flat timing (ps)                   10ea276           top8 before ECO   top8 after ECO
+=================================  ================  ================  ================
+boundary skew, slow / fast         +53.8 / +24.7     +24.2 / +8.0      +32.5 / +14.5
+slow func setup                    -24.62            -21.91            +11.49
+slow func, boundary nets           -24.62            +1.09             +11.49
+slow func hold                     +18.79            +19.16            +3.62
+slow shift hold                    +8.23             -0.13             -15.23
+fast func hold                     +2.24             -8.13             -11.94
+fast shift hold                    +1.10             -20.48            -22.61
+=================================  ================  ================  ================
+
+The 10ea276 column uses the new reference (above).
+The partitions' warp inputs, the class that flat timing alone had seen, are met: sign-off on the views with OCV and flat timing now give the same worst hold (-11.94 ps at ``odom_word[44]``, fast func), so the views no longer hide the boundary.
+Before the ECO the slow func misses were the register port's crossing into ``u_regs`` (``u_reg_cdc/access_address[1]`` to ``u_regs/access_rdata[11]``), which pass 4 repaired.
+The boundary skew grew again in the ECO because its first two passes move the port registers, 211 of the top's 2,276 registers.
+
+Repeatable builds
+=================
+
+The clean build of d3fb12d and the working build differed from the clock tree database on, nine cells ordered differently.
+port_leaves.tcl, in the clock tree step, deleted the parents of lifted leaves in the order of ``lsort -unique`` on their handles, whose strings follow the session's memory; the order of deletion sets which free entries the cells that repair adds later take.
+It now deletes them in the order of their names, and regions.tcl sorts its groups' instances by name too (commit 4922c64).
+Three clock tree steps from top8's placement (top8, and repro1 and repro2 in folders of their own, 8 threads) wrote the same database (the flow's log gives sha1 61f5e8c258bbfec4eded for each).
+Two global route steps from that database (top8 and repro1) wrote databases whose bytes differ but whose DEF and route guides are identical, so the difference lies in data that neither carries.
+Two builds from clean checkouts have not yet been compared, and detailed route's repeatability was not measured.
