@@ -120,7 +120,7 @@ check           result
 ==============  ============================================================================================
 drc-sram        PASS, all 9,334 markers that sign-off's DRC counts (M4.W.3 9,226, M4.S.2 108) on SRAMs
 ir-map          PASS, worst u_slice7 VDD 1.665% + 0.502% = 2.167%, the top's own cells 1.064% (VDD)
-scan-shift-top  chains traced: 16 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36 lockup latches
+scan-shift-top  PASS: 16 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36 lockup latches, (a) to (e)
 flat-timing     FAIL: slow func PASS (setup +11.49 ps), hold at the east port registers, down to -22.61 ps
 ==============  ============================================================================================
 
