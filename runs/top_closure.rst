@@ -116,6 +116,15 @@ The hold misses are the east port registers' inputs.
 The first two passes put up to three delay buffers in front of those registers' clock leaves to bring them onto the mean at SS, which leaves them late at FF against inputs whose minimum budget is 0.
 Pass 3 left their hold buffers out, because its cost model charges 30 ps of setup a buffer (``odom_word[44]`` needed four with 77.7 ps of setup), and pass 4 repairs hold without margin on its own extraction, which put the miss at -2.6 ps where sign-off puts it at -11.9 ps.
 
+A scratch fifth pass (not in the flow) listed the hold misses on its own extraction in both modes (49 below 2 ps at FF in shift mode, 48 in func) and put BUFx2 hold buffers in front of them with a setup cost of 20 ps a buffer: three on each ``odom_word`` input and one on ``odom_event``. Sign-off's slack check of the result (build/signoff/ogm_top8p)::
+
+    OPEN  slack        29 of 30 items passed, 130 s
+            fail setup/func/SS: -0.020716 ns (at least 0), odom_data[42] to odom_word[42]$_DFF_P_/D; 25 of 5794 endpoints miss, by 0.3028 ns in all
+    figures: period_ns=1 setup_slack_ns=-0.020716 hold_slack_ns=0.005109
+
+Hold is met, but the three buffers took about 96 ps of setup at SS for 25 ps of hold at FF, so these inputs have no window for hold buffers.
+The fix belongs in the port registers' clock: the ECO balances them at SS with delay buffers in front of their leaves, and they arrive late at FF. Balancing them at both corners, in the clock tree step, is the next change.
+
 Flat timing
 ===========
 
