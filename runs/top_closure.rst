@@ -124,6 +124,7 @@ A scratch fifth pass (not in the flow) listed the hold misses on its own extract
 
 Hold is met, but the three buffers took about 96 ps of setup at SS for 25 ps of hold at FF, so these inputs have no window for hold buffers.
 The fix belongs in the port registers' clock: the ECO balances them at SS with delay buffers in front of their leaves, and they arrive late at FF. Balancing them at both corners, in the clock tree step, is the next change.
+A scratch clock tree and global route step from top8's placement without port_leaves.tcl's lift (top9, 4 threads, flow files copied outside the checkout) put the 148 clk port registers at -28.9 to +74.9 ps from the mean at SS (-19.2 to +54.9 ps at FF), where top8 with the lift had -80.6 to +71.0 ps (-52.0 to +58.0 ps), measured on the global routes; its global route step gave -13.8 ps setup, -21 ps TNS and -7.7 ps hold. The lift makes the early outliers, and a few leaves are late with or without it, so lifting only the late leaves is the change to try.
 
 Flat timing
 ===========
