@@ -127,8 +127,11 @@ top-final: slice-final-views
 # flow routes it in detail. A fourth pass repairs setup and hold against the
 # partition views with OCV and writes its changes down
 # (flow/ogm_eco/input_setup.tcl); a second session makes them on the routed
-# database (flow/ogm_eco/input_setup_apply.tcl), and the flow's detailed
-# route, fill, final report and GDS finish it.
+# database (flow/ogm_eco/input_setup_apply.tcl), and the flow routes it in
+# detail. A fifth pass lists hold at the port registers' inputs in both
+# modes again and brings their clock leaves earlier
+# (flow/ogm_eco/port_hold_eco.tcl), and the flow's detailed route, fill,
+# final report and GDS finish it.
 
 TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
 TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
@@ -159,6 +162,13 @@ top-eco: top-final
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4 && \
 	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
 	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup_apply.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4_apply && \
+	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass4.log && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb ECO_ROUND=pass5 run \
+	    OGM_SHIFT_SDC_FILE=$(CURDIR)/flow/sdc/ogm_shift.sdc \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/shift_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_pass5_shift && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_hold_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass5 && \
 	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  $(UNCHANGED) record $(STAMPS)/top-eco $(TOP_ECO_INPUTS); \

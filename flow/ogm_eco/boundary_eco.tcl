@@ -88,7 +88,7 @@ set gain [dict create slow 18.0 fast 8.0]
 set cost 30.0
 set setup_margin 10.0
 set needs {}
-set file [open $::env(RESULTS_DIR)/eco_shift_hold.tsv]
+set file [open $::env(RESULTS_DIR)/eco_shift_hold_pass3.tsv]
 while { [gets $file line] >= 0 } {
   lassign [split $line \t] name inst mterm corner slack margin
   set count [expr { int(ceil(($margin - $slack) / [dict get $gain $corner])) }]

@@ -58,45 +58,6 @@ if { $pass ni {1 2} } {
   utl::error FLW 990 "ECO_PASS must be 1 or 2, not $pass"
 }
 
-# registers that a port reaches through logic alone, at D
-proc eco_port_registers { } {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if { [regexp {^(clk|reg_clk|scan_clk|test_mode|scan_en|test_atspeed)$} [$bterm getName]] } {
-      continue
-    }
-    set forward [expr { [$bterm getIoType] == "INPUT" }]
-    set queue [list [$bterm getNet]]
-    set seen {}
-    while { [llength $queue] > 0 } {
-      set queue [lassign $queue net]
-      if { $net == "NULL" || [dict exists $seen [$net getName]] } {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if { [regexp {^(DFF|SDF)} $master] } {
-          if { !$forward || [[$iterm getMTerm] getName] eq "D" } {
-            dict set found $inst 1
-          }
-        } elseif { ![regexp {^(DLL|DHL|ICG|TIE|ogm_slice|fakeram)} $master] } {
-          foreach other [$inst getITerms] {
-            if { $forward ? [$other isOutputSignal] : [$other isInputSignal] } {
-              lappend queue [$other getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
 # {leaf {corner {offsets in ps}}}: each port register's arrival against the
 # mean of clk's registers, grouped by the buffer that drives its clock pin
 proc eco_port_leaves { registers } {
@@ -147,28 +108,8 @@ proc eco_report { leaves label } {
   return $worst
 }
 
-proc eco_driver { inst } {
-  set input [$inst findITerm A]
-  if { $input == "NULL" } {
-    return NULL
-  }
-  set net [$input getNet]
-  if { $net == "NULL" } {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
 proc eco_pin_arrival { inst pin } {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-proc eco_is_buffer { inst } {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
 # every leaf below a tree buffer: a buffer that drives a register, a clock
@@ -202,17 +143,6 @@ proc eco_new_net { block name } {
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   return $net
-}
-
-# the delay buffers that an earlier pass put in front of a leaf, nearest first
-proc eco_own_delays { leaf } {
-  set found {}
-  set driver [eco_driver $leaf]
-  while { $driver != "NULL" && [string match eco_delay_* [$driver getName]] } {
-    lappend found $driver
-    set driver [eco_driver $driver]
-  }
-  return $found
 }
 
 set registers [eco_port_registers]

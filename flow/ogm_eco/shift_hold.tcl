@@ -16,7 +16,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] eco_common.tcl]
-eco_extract pass3
+# ECO_ROUND names the pass (pass3 by default; pass 5 lists again)
+set round [expr { [info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "pass3" }]
+eco_extract $round
 
 # the budgets' reference registers are picked with the extracted wires, as
 # sign-off picks them
@@ -28,7 +30,7 @@ report_checks -path_delay min -group_path_count 20 -format end
 
 # register data pins below the margin, at each corner
 set margin 5.0
-set out [open $::env(RESULTS_DIR)/eco_shift_hold.tsv w]
+set out [open $::env(RESULTS_DIR)/eco_shift_hold_$round.tsv w]
 foreach corner $::env(CORNERS) {
   set ends [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $margin]
