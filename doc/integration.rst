@@ -8,7 +8,7 @@ The chip sees only the ports of ``ogm``. The partition's views are needed to reb
 The figures below come from two layouts, and each names its run.
 The partition is the layout rebuilt at commit 1dbb68e (runs/slice_route.rst), which gives SIGNOFF PASS.
 The top figures come from the four-pass ECO layout of commit 10ea276 (runs/top_route.rst, runs/signoff.csv), whose sign-off on the partitions' plain views gave SIGNOFF OPEN with only the DRC 'tool:' row left.
-The current flow (commit 4922c64) builds the top on the partition views with OCV and balances its clock tree to the partitions' registers; its layout's sign-off and flat timing figures are in runs/top_closure.rst and the README, and the open items below are that layout's. Outline, pins, bands, bumps and test access are the same on both layouts; the scan chains' repeaters, the clock figures and the ECO's size differ.
+The current flow builds the top on the partition views with OCV, balances its clock tree to the partitions' registers (commit 4922c64) and brings the east port registers' clock earlier in a fifth ECO pass (commit b729fb3); that layout's sign-off and flat timing figures are in runs/top_closure.rst and the README, and the open items below are that layout's. Outline, pins, bands, bumps and test access are the same on both layouts; the scan chains' repeaters, the clock figures and the ECO's size differ.
 The design is not signed off. The open items and their figures are listed at the end.
 
 Outline
@@ -404,7 +404,7 @@ target                   what it builds                                         
                          corner a session, plain and with OCV, ``_ocv``) and
                          the clock arrival tables
 ``top-final``            the top on those views, from synthesis to GDS                build/ogm/results/asap7/ogm/base/6_final.*
-``top-eco``              the four ECO passes on the routed top, then fill, final      build/ogm/results/asap7/ogm/eco/6_final.*
+``top-eco``              the five ECO passes on the routed top, then fill, final      build/ogm/results/asap7/ogm/eco/6_final.*
                          report and GDS
 ``top-sources``          the bump feed points                                         signoff/ogm.sources.toml (committed)
 ``signoff``              all of the above, then sign-off at both levels and the       build/signoff/ogm_slice, build/signoff/ogm,
@@ -416,7 +416,7 @@ target                   what it builds                                         
 It ends with a generated manifest that lists each file with its size and the commit and run that made it, and it fails when any view is missing or empty. No hand-off run is recorded yet.
 
 ``make signoff`` from a clean checkout of d3fb12d took 3 h 17 min to build both levels and the three-pass ECO, and 2 h 15 min for the sign-off steps, on eight threads (runs/top_route.rst).
-The fourth ECO pass added about 30 minutes in its scratch run.
+A clean ``make signoff`` of 6b86da5 took 42 minutes for the partition and its views, 41 for the top, 1 h 41 min for the four-pass ECO and 37 minutes for the two sign-off runs (runs/top_closure.rst). The fifth pass adds about 25 minutes.
 
 Sign-off's DRC runs on sampled windows, 416 of the top's 2,079 and 44 of the partition's 216 (10ea276 and 1dbb68e).
 The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it has no antenna rules.
@@ -425,7 +425,7 @@ The top's sign-off times the partitions through their plain timing views, which 
 Open items
 ==========
 
-The list reflects the top layout of the flow of commit 4922c64 (runs/top_closure.rst, signoff/pending).
+The list reflects the top layout of commit b729fb3 in the working build (runs/top_closure.rst, signoff/pending).
 
 =========================================  ========================================================  =========================
 item                                       figure                                                    record
@@ -434,20 +434,17 @@ top DRC, 'tool:' row in signoff/pending    9,334 markers (9,226 M4.W.3, 108 M4.S
                                            an SRAM inside a partition, where the top's sign-off      ``make drc-sram``
                                            takes the SRAM as an empty cell; the partition's own
                                            DRC on the same GDS passes
-hold at the east port registers' inputs    func FF -11.9 ps (47 endpoints), shift FF -22.6 ps (49),  runs/top_closure.rst
-                                           shift SS -15.2 ps, shift TT -4.1 ps (``odom_data`` to
-                                           ``odom_word``, ``odom_valid`` to ``odom_event``)
-flat timing                                hold fails on the same paths; setup passes, across the    runs/top_closure.rst
-                                           partition boundary too (+11.49 ps, slow func)
-boundary skew                              the top's registers 32.5 ps (SS) and 14.5 ps (FF) after   runs/top_closure.rst
-                                           the partitions' in flat timing
 clean rebuild                              ``make signoff`` has not run from a clean checkout of     runs/top_closure.rst
-                                           the current flow; two clock tree steps repeat exactly,
-                                           two builds from clean checkouts were not compared
-ECO after routing                          four passes, 1 h 40 min; the first two still move 11      runs/top_closure.rst
-                                           port register leaves with 20 delay buffers
-bench                                      one partition mutant that an input can reach survives     runs/bench.rst
-                                           (``ogm_warp_lane.sv:80``)
+                                           b729fb3; a clean build of 6b86da5 repeated the working
+                                           build's databases and sign-off through the four-pass ECO
+boundary skew                              the top's registers 31.1 ps (SS) and 13.4 ps (FF) after   runs/top_closure.rst
+                                           the partitions' in flat timing, which passes
+ECO after routing                          five passes, about 2 h; the first two still move 11       runs/top_closure.rst
+                                           port register leaves with 20 delay buffers, and the
+                                           fifth gives one clock net a wider non-default rule
+bench                                      mutant survivors (top 3 of 30, partition 1 of 30), each   runs/bench.rst
+                                           argued from the RTL to be out of any input's reach; the
+                                           arguments were not repeated for the last bench
 release                                    not made                                                  none yet
 test coverage not simulated                scan capture with ``test_atspeed`` 1 at gate level in     runs/own_checks.rst
                                            the scan shift simulation, a capture-start register

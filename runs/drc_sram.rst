@@ -40,6 +40,9 @@ The top database's hash matched the one sign-off recorded. So did the partition 
 Every marker also lies wholly inside an outline with no tolerance at all.
 The earlier comparison in runs/top_route.rst, which placed the markers by the instances' placements in the DEF and allowed 0.1 um, gave the same 9,334.
 
+On the layout of b729fb3 (the fifth ECO pass, working build, ``make drc-sram`` after ``signoff run signoff/ogm.toml --record``) the output is the same, line for line: 9,334 markers, all on the SRAMs.
+An earlier run of that pass with double-width wires on the east clock net, not kept, put 10 more markers off the SRAMs (8 M4.W.3 and 2 M6.W.3 at that net's wire ends, read from sign-off's own report; runs/top_closure.rst); the committed rule widens M4 to M7 by 2.5 times, which the deck allows.
+
 Bad inputs
 ==========
 

@@ -35,6 +35,9 @@ ogm            (g)        global route    -82.9    -709      -7.4    0         -
 ogm            (g)        global route    -33.4    -177      -13.6   0         --      --               top_closure.rst
 ogm            4922c64    global route    -17.0    -92       -3.0    0         --      --               top_closure.rst
 ogm            4922c64    ECO, GDS        +8.9     0         -22.6   0         9,334   2,342 (top own)  top_closure.rst
+ogm_slice      6b86da5    routed, GDS     +41.5    0         +17.8   0         0       3,960            top_closure.rst
+ogm            6b86da5    ECO, GDS        +8.9     0         -22.6   0         9,334   2,342 (top own)  top_closure.rst
+ogm            b729fb3    ECO, GDS        +6.4     0         +4.8    0         9,334   2,342 (top own)  top_closure.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -45,3 +48,5 @@ Routed rows are sign-off's figures (extracted parasitics, every corner), with th
 The fifth and the ECO rows' TNS is that of the func SS setup item alone, as the sign-off report gives it. The ECO rows are the fifth layout after ``make top-eco`` (runs/top_route.rst); 185e636's setup figure is its only setup miss, an output budget; 73069dc adds the third pass (shift hold and output repeaters).
 The d3fb12d rows are ``make signoff`` from a clean checkout (a fresh clone and build folder). (f) is a scratch top built on the partition views with OCV and input edges (commit be90dbd, views read by the flow); its figure is the global route step's repair estimate, and the run was stopped after 1 h 40 min in that step's last incremental global route. 10ea276 adds the fourth ECO pass (repair against the partition views with OCV) to the working build's three-pass layout; against those views its setup is -10.2 ps.
 (g) are scratch tops built while commit 4922c64 was written: top6 (the flow on the partition views with OCV, tabled by the input edge, and the clock tree balanced to the partitions' registers) and top7 (with the scan outputs' chains laid along the spine); the 4922c64 rows are top8, which adds the scan inputs' chains, and its ECO layout now stands in the working build. The global route rows are the step's own figures on estimated wires; 4922c64's ECO row is sign-off's, against the views with OCV, whose hold misses lie at the east port registers' inputs.
+The 6b86da5 rows are ``make signoff`` from a clean checkout of that commit; every database equals the working build's of 4922c64.
+b729fb3 adds the fifth ECO pass (the east port registers' clock) to the working build's four-pass route; its DRC markers all lie on the partitions' SRAMs, so the top is SIGNOFF OPEN on the 'tool:' row alone. It was not built from a clean checkout.

@@ -124,5 +124,23 @@ scan-shift-top  PASS: 16 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36 l
 flat-timing     FAIL: slow func PASS (setup +11.49 ps), hold at the east port registers, down to -22.61 ps
 ==============  ============================================================================================
 
-The IR figures equal those of the four-pass layout of 10ea276 to within 0.003%, as the grid and the bumps did not change; runs/ir_map_instances.tsv holds this run's table.
+The IR figures equal those of the four-pass layout of 10ea276 to within 0.003%, as the grid and the bumps did not change; that table has since been replaced by the run below.
+
+On the layout of b729fb3
+========================
+
+The same checks on the working build's layout with the fifth ECO pass (commit b729fb3; runs/top_closure.rst), after ``signoff run signoff/ogm.toml --record`` on it:
+
+==============  ============================================================================================
+check           result
+==============  ============================================================================================
+drc-sram        PASS, all 9,334 markers that sign-off's DRC counts (M4.W.3 9,226, M4.S.2 108) on SRAMs
+ir-map          PASS, worst u_slice7 VDD 1.670% + 0.511% = 2.180%, the top's own cells 1.066% (VDD)
+scan-shift-top  PASS: 16 chains of 1,211 to 1,214 flops, 19,388 scan flops, 36 lockup latches, (a) to (e)
+flat-timing     PASS in all four sessions: slow func setup +8.89 ps, hold +17.89 ps; slow shift hold +7.11 ps;
+                fast func and fast shift hold +4.76 ps; boundary skew 31.1 ps (slow) and 13.4 ps (fast)
+==============  ============================================================================================
+
+runs/ir_map_instances.tsv holds this ir-map run's table. The partition's own share is 0.511% (0.502% in the earlier table, with a partition power of 23.743 mW read from its recorded sign-off run now); the cause of that difference was not traced.
+The bad-input targets of these checks were not rerun on this layout.
 

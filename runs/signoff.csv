@@ -8,14 +8,14 @@ ogm,core_area_um2,193755
 ogm,die_area_um2,198149
 ogm,excepted_endpoints,400
 ogm,exceptions,21
-ogm,hold_slack_ns,-0.022626
+ogm,hold_slack_ns,0.004764
 ogm,max_delays_ns,1
 ogm,period_ns,1
-ogm,power_mw,240.193
-ogm,setup_slack_ns,0.008914
+ogm,power_mw,240.206
+ogm,setup_slack_ns,0.006426
 ogm,synth_cells,12994
 ogm,timed_endpoints,11740
-ogm,wire_length_um,234770
+ogm,wire_length_um,234781
 ogm_slice,bench_integrate_cycles,1024
 ogm_slice,bench_warp_cycles,1024
 ogm_slice,bench_warp_end_ns,5928.5

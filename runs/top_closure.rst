@@ -126,6 +126,91 @@ Hold is met, but the three buffers took about 96 ps of setup at SS for 25 ps of 
 The fix belongs in the port registers' clock: the ECO balances them at SS with delay buffers in front of their leaves, and they arrive late at FF. Balancing them at both corners, in the clock tree step, is the next change.
 A scratch clock tree and global route step from top8's placement without port_leaves.tcl's lift (top9, 4 threads, flow files copied outside the checkout) put the 148 clk port registers at -28.9 to +74.9 ps from the mean at SS (-19.2 to +54.9 ps at FF), where top8 with the lift had -80.6 to +71.0 ps (-52.0 to +58.0 ps), measured on the global routes; its global route step gave -13.8 ps setup, -21 ps TNS and -7.7 ps hold. The lift makes the early outliers, and a few leaves are late with or without it, so lifting only the late leaves is the change to try.
 
+ECO pass 5: the east port registers' clock
+==========================================
+
+Cause, from probes of top8's four-pass layout on sign-off's extraction (scratch sta sessions, one corner each, not committed).
+The ``odom_word`` registers' five leaves (``clkbuf_leaf_99_core_clk_regs_split_1`` and ``clkbuf_leaf_100`` to ``103``) stand at the east edge (x 753 to 756 um) and hang on one net from ``wire5072`` (BUFx16f, x 615.8 um), 140 um away, mostly on M4.
+That wire took 51.7 ps at SS and 51.7 ps at FF (``wire5072/Y`` 795.3 to ``clkbuf_leaf_102/A`` 847.0 ps at SS; 462.3 to 514.0 ps at FF), while the tree's cells are about 1.7 times slower at SS than at FF.
+The first two passes balance the leaves at SS, so they ended 20 to 24 ps after the mean at SS and 31 to 35 ps after it at FF; the west ``stereo_data`` leaves, on shorter wires, ended 2 to 6 ps before it at SS and 6 to 9 ps after it at FF.
+The ``odom_event`` register's leaf (``clkbuf_leaf_85_core_clk_regs_split_1``) sat behind two delay buffers of pass 2, 17 ps after the mean at SS.
+
+What each fix costs, from the same probes: a hold buffer about 2.7 ps of setup at SS for each picosecond of hold at FF (the scratch fifth pass above), a leaf's cell delay about 1.7, and wire delay 1.0.
+``odom_word`` had 58.7 ps of setup at SS and missed hold by 22.6 ps at FF in shift mode.
+In the timer, on the extracted wires, the five leaves as BUFx6f_ASAP7_75t_SL came 9.8 ps earlier at FF and 21.4 ps at SS; a larger master loads the long wire more and gains less.
+
+flow/ogm_eco/port_hold_eco.tcl, the fifth pass (``make top-eco``), lists hold below 5 ps at the port registers' D pins in both modes (shift mode from shift_hold.tcl with ``ECO_ROUND=pass5``) and works on their leaves:
+a leaf behind delay buffers of the clock passes loses as many as its need asks for, within its registers' setup room and the hold room of the paths they launch to other leaves;
+any other leaf gets, where its input wire runs more than 100 um, a non-default rule of wider wires at twice the spacing, and then the master that brings it earliest within its setup room less the rule's expected gain.
+Only the changed nets lose their wires.
+
+Three runs of the pass on top8's four-pass route:
+
+==========================  ===================================  ========================================================
+run                         rule on the east wire                result
+==========================  ===================================  ========================================================
+top8p5 (scratch, 7 threads) double width and spacing on M2 to    sign-off timing (``--only timing``): every slack item
+                            M7; leaves BUFx6f_ASAP7_75t_SL       passes, setup +6.3 ps, hold +4.8 ps
+working build, 8 threads    the same                             ``signoff run --record``: slack and clocks pass, but 10
+                                                                 DRC markers lie on the widened net (8 M4.W.3, 2 M6.W.3),
+                                                                 off the SRAMs: a design fault
+scratch, 8 threads          1.5 times the width on M4 to M7      detailed route stopped by hand at iteration 39 with 63 to
+                                                                 80 rectangle-only and enclosure violations at the vias
+working build, 8 threads    3 times the width on M4 to M7; 30    the wire ran on M2 and M3 (60.1 ps at FF); hold missed
+                            ps of setup kept for the rule        again, -20.0 ps shift FF, -8.8 ps func FF
+working build, 8 threads    2.5 times the width on M4 to M7,     below; the commit's rule
+                            twice on M2 and M3; 30 ps kept
+==========================  ===================================  ========================================================
+
+The deck forbids widths of an even multiple of the minimum on M4 to M7 (M4.W.3 to M7.W.3); the double-width wire broke it at its ends only.
+With double width the east wire took 25.4 ps at SS and 26.0 ps at FF (51.7 before), and the five leaves moved to 27 to 36 ps before the mean at SS and 4 to 10 ps before it at FF.
+With 2.5 times the width it runs mostly on M4 and takes 29.4 ps at SS and 30.3 ps at FF; the four odom_data leaves sit 19 to 21 ps before the mean at SS and 1 to 3 ps after it at FF (``clkbuf_leaf_99_core_clk_regs_split_1`` 32.7 ps before and 6.7 ps before), and ``odom_event``'s leaf 4 ps before at SS and 6 ps before at FF.
+
+The pass's decisions in the final run (log 5_0_eco_pass5.log)::
+
+    ogm port hold eco: clkbuf_leaf_85_core_clk_regs_split_1, 1 pins, need 17.0 ps at SS and 5.7 ps at FF, setup room 29.0 ps, launch hold room 15.4 ps
+    ogm port hold eco: clkbuf_leaf_85_core_clk_regs_split_1, 1 of its 2 delay buffers taken out
+    ogm port hold eco: net5071 into clkbuf_leaf_102_core_clk_regs gets the rule eco_clock_wide
+    ogm port hold eco: clkbuf_leaf_102_core_clk_regs from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    ogm port hold eco: clkbuf_leaf_101_core_clk_regs from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    ogm port hold eco: clkbuf_leaf_100_core_clk_regs from BUFx8_ASAP7_75t_L to BUFx10_ASAP7_75t_SL
+    ogm port hold eco: clkbuf_leaf_99_core_clk_regs_split_1 from BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+    ogm port hold eco: 4 cells changed, 6 nets to route again
+
+The flow's detailed route then ended with 0 violations.
+
+Sign-off of the result (``signoff run signoff/ogm.toml --record`` on the working build, whose ``eco`` folder now holds the four passes of top8 and this fifth pass, made with the Makefile's commands at 8 threads)::
+
+    PASS  slack        30 of 30 items passed, 289 s
+    PASS  clocks       13 of 13 items passed
+    OPEN  drc          3 of 5 items passed, 1627 s
+            fail rule/M4.S.2: 108 of 'Min. horizontal spacing between M4 : 40nm' ...
+            fail rule/M4.W.3: 9226 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+    figures: ... cell_area_um2=2341.7 wire_length_um=2.3478e+05 power_mw=240.21 period_ns=1 setup_slack_ns=0.006426 hold_slack_ns=0.004764 ...
+    SIGNOFF OPEN ogm (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Worst items: setup +6.4 ps (func SS, ``u_slice3/scan_out[1]`` to ``scan_out[7]``), +13.5 ps at the register inputs (``odom_data[24]`` to ``odom_word[24]``); hold +4.8 ps (func and shift FF, ``u_distrib/odom_free`` to ``path_credits[2]`` SI), shift SS +7.1 ps (``scan_in[11]``).
+Port skew 34.1 / 24.6 / 20.4 ps at SS / TT / FF (limit 50), IR 1.523%, 240.21 mW, mutants 90.0% at the top.
+The DRC markers are the same 9,334 as before, on the partitions' SRAMs (``make drc-sram``, runs/drc_sram.rst), so the top is SIGNOFF OPEN with only the DRC 'tool:' row open, and the ``ogm:slack:*`` pending row is gone.
+
+The ECO's size with the fifth pass:
+
+================================  ===========================
+pass                              working build (b729fb3)
+================================  ===========================
+1 and 2, port register leaves     11 leaves with 20 delay
+                                  buffers, 6 hung earlier
+3, shift hold and output chains   25 hold buffers on 18 pins,
+                                  43 nets
+4, repair on extraction           1 cell added, 3 resized,
+                                  8 nets
+5, port hold from the clock       1 delay buffer out, 4 leaf
+                                  masters changed, 1 net
+                                  widened, 6 nets
+================================  ===========================
+
+The fifth pass adds one detailed route of about 16 minutes and two sessions of about 4 minutes each to the ECO.
+
 Flat timing
 ===========
 
@@ -137,20 +222,21 @@ On the four-pass layout of 10ea276 and on top8 before its ECO it is derived from
 
 (the partitions' count takes in their SRAMs' clock pins).
 
-=================================  ================  ================  ================
-flat timing (ps)                   10ea276           top8 before ECO   top8 after ECO
-=================================  ================  ================  ================
-boundary skew, slow / fast         +53.8 / +24.7     +24.2 / +8.0      +32.5 / +14.5
-slow func setup                    -24.62            -21.91            +11.49
-slow func, boundary nets           -24.62            +1.09             +11.49
-slow func hold                     +18.79            +19.16            +3.62
-slow shift hold                    +8.23             -0.13             -15.23
-fast func hold                     +2.24             -8.13             -11.94
-fast shift hold                    +1.10             -20.48            -22.61
-=================================  ================  ================  ================
+=================================  ================  ================  ================  ================
+flat timing (ps)                   10ea276           top8 before ECO   top8 after ECO    with pass 5
+=================================  ================  ================  ================  ================
+boundary skew, slow / fast         +53.8 / +24.7     +24.2 / +8.0      +32.5 / +14.5     +31.1 / +13.4
+slow func setup                    -24.62            -21.91            +11.49            +8.89
+slow func, boundary nets           -24.62            +1.09             +11.49            +8.89
+slow func hold                     +18.79            +19.16            +3.62             +17.89
+slow shift hold                    +8.23             -0.13             -15.23            +7.11
+fast func hold                     +2.24             -8.13             -11.94            +4.76
+fast shift hold                    +1.10             -20.48            -22.61            +4.76
+=================================  ================  ================  ================  ================
 
 The 10ea276 column uses the new reference (above).
-The partitions' warp inputs, the class that flat timing alone had seen, are met: sign-off on the views with OCV and flat timing now give the same worst hold (-11.94 ps at ``odom_word[44]``, fast func), so the views no longer hide the boundary.
+With the fifth pass (b729fb3, working build) flat timing passes in all four sessions, the boundary nets with at least +8.89 ps (slow func setup) and +14.36 ps (fast hold); the boundary skew is 31.1 ps at SS and 13.4 ps at FF, under the 50 ps that sign-off allows a port register.
+On top8 after its four-pass ECO, the partitions' warp inputs, the class that flat timing alone had seen, were met: sign-off on the views with OCV and flat timing now give the same worst hold (-11.94 ps at ``odom_word[44]``, fast func), so the views no longer hide the boundary.
 Before the ECO the slow func misses were the register port's crossing into ``u_regs`` (``u_reg_cdc/access_address[1]`` to ``u_regs/access_rdata[11]``), which pass 4 repaired.
 The boundary skew grew again in the ECO because its first two passes move the port registers, 211 of the top's 2,276 registers.
 
@@ -162,4 +248,26 @@ port_leaves.tcl, in the clock tree step, deleted the parents of lifted leaves in
 It now deletes them in the order of their names, and regions.tcl sorts its groups' instances by name too (commit 4922c64).
 Three clock tree steps from top8's placement (top8, and repro1 and repro2 in folders of their own, 8 threads) wrote the same database (the flow's log gives sha1 61f5e8c258bbfec4eded for each).
 Two global route steps from that database (top8 and repro1) wrote databases whose bytes differ but whose DEF and route guides are identical, so the difference lies in data that neither carries.
-Two builds from clean checkouts have not yet been compared, and detailed route's repeatability was not measured.
+A clean build of commit 6b86da5 (a fresh clone in /var/cache/ogm-clean2, empty build folder, ``make signoff``, 8 threads, started 20:58) and the working build (top8, built by a scratch copy of the Makefile's recipes from 4922c64, whose flow inputs 6b86da5 leaves unchanged) wrote the same databases at every step, detailed routes included; only the GDS files differ, in bytes that the layout does not set:
+
+========================================  ====================  ====================
+database (sha1, first 16)                 working build         clean build
+========================================  ====================  ====================
+partition 6_final.odb                     66135ef0501f2456      66135ef0501f2456
+partition views (10 files)                equal                 equal
+top 1_synth, 2_1_floorplan                607f9becd8a708e2,     the same
+                                          81885fb82b59c19c
+top 3_5_place_dp                          690a3ba7e0dfb9f2      690a3ba7e0dfb9f2
+top 4_1_cts                               61f5e8c258bbfec4      61f5e8c258bbfec4
+top 5_2_route                             039d7e3c143410b3      039d7e3c143410b3
+top base 6_final.odb / .def               2c2bb2a9c41d1deb /    the same
+                                          cac526188497fb9f
+top eco 6_final.odb / .def (four passes)  3c7e06e79e1b7a58 /    the same
+                                          05ee9e66014c824b
+========================================  ====================  ====================
+
+The global route step's databases differ in bytes (006da73e459f5786 and 6afccd004b4c5546), as the two earlier ones did, and the detailed route that reads them writes the same database.
+Its sign-off gave the same figures: the partition SIGNOFF PASS, the top SIGNOFF OPEN with setup +8.9 ps and hold -22.6 ps on the then ``ogm:slack:*`` row and the DRC row, and its ``record`` check found all 19 recorded figures equal to runs/signoff.csv.
+The build took 42 minutes for the partition and its views, 41 for the top, 1 h 41 min for the four-pass ECO (to 00:02), and 37 minutes for the two sign-off runs; the project's own checks followed.
+So the flow of 4922c64 repeats from a clean checkout at 8 threads; the fifth pass (b729fb3) was built only in the working build, from top8's four-pass route.
+
