@@ -443,8 +443,9 @@ ECO after routing                          five passes, about 2 h; the first two
                                            port register leaves with 20 delay buffers, and the
                                            fifth gives one clock net a wider non-default rule
 bench                                      mutant survivors (top 3 of 30, partition 1 of 30), each   runs/bench.rst
-                                           argued from the RTL to be out of any input's reach; the
-                                           arguments were not repeated for the last bench
+                                           argued from the RTL to be out of reach of the top's
+                                           inputs; one (``bist_done`` kept through a reset) shows
+                                           at the partition's own pins, which no bench drives
 release                                    not made                                                  none yet
 test coverage not simulated                scan capture with ``test_atspeed`` 1 at gate level in     runs/own_checks.rst
                                            the scan shift simulation, a capture-start register

@@ -188,26 +188,33 @@ Survivors
 =========
 
 The survivors at both levels are the eight of the runs before the lane sweep (build/signoff/tbhelp3.top.mutants and tbhelp3.slice.mutants).
-No input of the top reaches any of them, for the reasons below, which were argued from the RTL for the earlier runs and not again for this bench.
+The arguments below were first made for the earlier runs and were read again, line by line, against the RTL of e75a0fe, which has not changed since 7af277e (no simulation; two short loops over the values of ``window_word`` and over the row counter of a pass).
+Six hold at both levels. Survivor 5 can be seen at the partition's own pins, and survivors 4, 7 and 8 only in fields or cycles that the specification leaves undefined or outside its rules, as each entry says.
+The command's partition bench drives the partition through the top (its bench top is ``ogm_tb`` on the whole design), so the partition's pins are not observed by any bench.
 
 - ``rtl/ogm_warp.sv:152``, ``window_word[0]`` stuck at 1 in the even word select (top draw, survivor 4).
-  It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output.
+  It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output. A loop over all 128 values found no difference.
 - ``rtl/ogm_warp.sv:118``, bit 4 of the row counter after a launch inverted (top draw, survivor 23).
   Bit 4 then flips at every word, starting from 16 at the launch, but a row has sixteen word slots, so after fifteen flips the counter holds the true row in the slot of word 15, the only one in which it is compared.
+  This holds for ``LANES`` = 8 only. With four lanes a word takes two edges, and the pass would end at the wrong row.
 - ``rtl/ogm_warp.sv:115``, ``start`` stuck at 0 in the row counter (top control draw, survivor 95).
   The start branch holds the row, and so do the other branches while no pass is launched or running, which is the only time the top gives a start.
 - ``rtl/ogm_bist.sv:119``, ``final_2`` inverted in the done flag (top draw, survivor 7).
-  Partition 3 then reports done from the cycle after its start. The top waits for all eight, and the other reader of the flag qualifies the fail bit, which stays 0 while every macro works.
-  Only a failing macro shows it. No port makes a macro fail: ``scan_en`` would hold the chip enables low, but raising it moves every flop of the scan-inserted netlist, and the command's bench may not reach inside the design.
+  Partition 3 then reports done from the cycle after its start, and after every reset. The top waits for all eight, and the other reader of the flag qualifies the fail bit, which stays 0 while every macro works.
+  A macro can be made to fail in RTL simulation: ``scan_en`` high with ``test_mode`` low drops every SRAM chip enable and moves no flop, since the RTL has no chains. Held during a BIST, it makes partition 3's fail bit (STATUS bit 11) read 1 before the BIST ends, where the RTL reads 0. That field is defined only while STATUS bit 3 is 1, and this use of ``scan_en`` lies outside the func and shift modes, so no check written from the specification can take it.
 - ``rtl/ogm_bist.sv:35``, the reset term of the BIST clock gate enable stuck at 0 (partition control draw, survivor 95).
   A reset while BIST is idle then leaves the done and fail flags as they were. The top waits for the done flags to fall after its start before it waits for them to rise, so a stale done is never taken, and a fail flag is 0 without a failing macro.
+  At the partition's own pins the mutant breaks the specified ``bist_done``, which must fall at a reset: after a BIST that has ended, a reset of four cycles or more leaves ``bist_done`` high until the next ``bist_start``. A bench of the partition alone would catch it, and the command's bench does not drive the partition's pins. At the top it shows only in STATUS bits 15:8 while bit 3 is 0, from a start state with the flags set or after the ``scan_en`` failure above. This is listed as a weakness of the bench.
 - ``rtl/ogm_bist.sv:68``, ``clearing`` inverted (partition control draw, survivor 109).
   Every reader sees the register inverted and its hold input toggles it, so it reads the loaded value again after every even number of cycles. It is read only at the end of an element, and every element ends a multiple of 256 cycles after the start.
 - ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (partition draw, survivor 7).
-  It changes ``qry_occ`` only between valid outputs, and the top reads it only with ``qry_occ_valid``.
+  It changes ``qry_occ`` only between valid outputs, and the top reads it only with ``qry_occ_valid``. At the partition's pins ``qry_occ[0]`` reads 1 in the cycle after a result, where ``qry_occ`` is undefined.
 - ``rtl/ogm_integ.sv:53``, ``in_flight`` stuck at 0 (partition control draw, survivor 101).
   An update to a word in flight then also reads its bank. The update itself takes M, W1 or W2, and every reader of a capture register (update, query, warp slot, BIST compare) takes it only in the cycle after its own read of that bank, so the extra word is never used. Where the read meets a write-back the write goes ahead.
   A scratch build of an earlier bench with this mutant recorded every ready, result, register and scan output of the top in every clk cycle, and all eleven runs gave the same record with the mutant on and off.
+  At the partition's pins it shows only against the interface's rules (an update and a query in one cycle, or an update during a warp pass). A same-word update three cycles apart also fires the RTL's own bank check (``rtl/ogm_banks.sv:120``), which is not a port; whether the command's mutated model keeps that check was not looked at.
+
+The folders of the tbh4 and tbh5 runs cited above are no longer on the build machine.
 
 Before this change
 ==================
