@@ -442,10 +442,10 @@ boundary skew                              the top's registers 31.1 ps (SS) and 
 ECO after routing                          five passes, about 2 h; the first two still move 11       runs/top_closure.rst
                                            port register leaves with 20 delay buffers, and the
                                            fifth gives one clock net a wider non-default rule
-bench                                      mutant survivors (top 3 of 30, partition 1 of 30), each   runs/bench.rst
-                                           argued from the RTL to be out of reach of the top's
-                                           inputs; one (``bist_done`` kept through a reset) shows
-                                           at the partition's own pins, which no bench drives
+bench                                      mutant survivors (top 3 of 30 and 1 of 20, partition 1    runs/bench.rst
+                                           of 30 and 2 of 20 with its own bench), each argued
+                                           from the RTL to lie outside what the specification
+                                           defines at the pins
 release                                    not made                                                  none yet
 test coverage not simulated                scan capture with ``test_atspeed`` 1 at gate level in     runs/own_checks.rst
                                            the scan shift simulation, a capture-start register

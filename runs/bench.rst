@@ -6,6 +6,7 @@ The bench and the function checks were run on the RTL of commit 5380f63, the cur
 The bench is that of the change that adds exact copies to the lane sweep (below).
 Gate simulation (``--only gatesim``, ``-j 3``) was last run with the bench before that change, which differs only in the ``rotation`` run, and has not been run with this one.
 The partition is tested where it stands, through the top's bench (instances ``dut.u_slice0`` to ``dut.u_slice7``).
+Since commit 1064440 the partition's configuration also has a bench of the partition alone (tests/ogm_slice_tb.sv, below), which counts for the partition's coverage and mutants but not at a release.
 
 ======================  ============  =============  ==============================================
 check                   ogm           ogm_slice      note
@@ -44,6 +45,30 @@ The command's summary lines::
 
 Coverage at the top is 100 % of lines (955 of 955) and 99.254 % of branches (399 of 402), and at the partition 100 % of both (329 lines, 96 branches).
 At the partition one mutant of the draw (a macro's chip enable stuck at 1) was set aside by the command's rule for RAM pins and redrawn, as before.
+
+Partition bench
+===============
+
+``ogm_slice_tb`` drives one ``ogm_slice`` at its own pins and checks what the specification defines there, against a model of the partition's function: updates with clamping, the threshold and raw reads, the clear pass and BIST, and warp passes.
+Every cycle it checks ``qry_occ_valid`` four cycles after ``qry_valid`` with ``qry_occ`` against the model, ``warp_write`` high for 1,024 cycles in a row followed by one ``warp_done``, ``bist_fail`` low while ``bist_done`` is high, and all five control outputs low from the second edge after ``rst_n`` is sampled low.
+It issues updates and queries only where the interface's rules allow them (no update or query during a warp pass, BIST or the clear pass, and none that meets a write-back on its bank).
+It has six runs (``resets``, ``bist``, ``integration``, ``warp`` and two random ones), about 0.64 ms of simulated time in all.
+The first write of a pass is checked ten edges after the one that samples ``warp_start``, with ``warp_write`` high in the cycle before that edge.
+``bist_fail`` is not checked at a reset, because it is defined only while ``bist_done`` is high and no input makes a macro fail in RTL.
+
+Run ``tbx`` (``signoff run signoff/ogm_slice.toml --only lock,design,bench,mutants,coverage``, on four processors, the RTL of 1064440, 520.7 s; lock not compared in that scratch clone) gave::
+
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        14 of 14 items passed, 274 s
+    PASS  coverage     3 of 3 items passed, 275 s
+    PASS  mutants      2 of 2 items passed, 519 s
+    all pass | 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control pass | 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    95,control,caught,ogm_slice_tb.test=resets,"rtl/ogm_bist.sv:35: '~reset_n' stuck at 0, ..."
+
+The partition's control draw goes from 17 to 18 of 20: survivor 95 (below) is caught by the ``resets`` run, whose first error is ``ERROR at 8050.5 ns (cycle 8051): in reset: ... bist_done 1``.
+The new bench was seen to fail once on a bad input, a scratch copy of the RTL with that reset term removed by hand, in which the ``resets`` run ended ``BENCH FAIL: 20 errors in test resets``; the other five runs passed on it.
+Gate simulation does not run this bench, and the command's bench rules were checked on the design's own bench only, not on this one.
 
 Exact copies
 ============
@@ -190,7 +215,7 @@ Survivors
 The survivors at both levels are the eight of the runs before the lane sweep (build/signoff/tbhelp3.top.mutants and tbhelp3.slice.mutants).
 The arguments below were first made for the earlier runs and were read again, line by line, against the RTL of e75a0fe, which has not changed since 7af277e (no simulation; two short loops over the values of ``window_word`` and over the row counter of a pass).
 Six hold at both levels. Survivor 5 can be seen at the partition's own pins, and survivors 4, 7 and 8 only in fields or cycles that the specification leaves undefined or outside its rules, as each entry says.
-The command's partition bench drives the partition through the top (its bench top is ``ogm_tb`` on the whole design), so the partition's pins are not observed by any bench.
+The command's partition bench drives the partition through the top (its bench top is ``ogm_tb`` on the whole design); the partition bench above, added afterwards, observes its own pins and catches survivor 5, and the partition's other survivors remain (run ``tbx``).
 
 - ``rtl/ogm_warp.sv:152``, ``window_word[0]`` stuck at 1 in the even word select (top draw, survivor 4).
   It changes only bit 0 of the even word's index. The bank address takes bits 3:1, and an even index 2k lies in the grid exactly when 2k+1 does, so no input changes an output. A loop over all 128 values found no difference.
@@ -204,7 +229,7 @@ The command's partition bench drives the partition through the top (its bench to
   A macro can be made to fail in RTL simulation: ``scan_en`` high with ``test_mode`` low drops every SRAM chip enable and moves no flop, since the RTL has no chains. Held during a BIST, it makes partition 3's fail bit (STATUS bit 11) read 1 before the BIST ends, where the RTL reads 0. That field is defined only while STATUS bit 3 is 1, and this use of ``scan_en`` lies outside the func and shift modes, so no check written from the specification can take it.
 - ``rtl/ogm_bist.sv:35``, the reset term of the BIST clock gate enable stuck at 0 (partition control draw, survivor 95).
   A reset while BIST is idle then leaves the done and fail flags as they were. The top waits for the done flags to fall after its start before it waits for them to rise, so a stale done is never taken, and a fail flag is 0 without a failing macro.
-  At the partition's own pins the mutant breaks the specified ``bist_done``, which must fall at a reset: after a BIST that has ended, a reset of four cycles or more leaves ``bist_done`` high until the next ``bist_start``. A bench of the partition alone would catch it, and the command's bench does not drive the partition's pins. At the top it shows only in STATUS bits 15:8 while bit 3 is 0, from a start state with the flags set or after the ``scan_en`` failure above. This is listed as a weakness of the bench.
+  At the partition's own pins the mutant breaks the specified ``bist_done``, which must fall at a reset: after a BIST that has ended, a reset of four cycles or more leaves ``bist_done`` high until the next ``bist_start``. At the top it shows only in STATUS bits 15:8 while bit 3 is 0, from a start state with the flags set or after the ``scan_en`` failure above. The partition bench (tests/ogm_slice_tb.sv) now catches it at the partition's pins.
 - ``rtl/ogm_bist.sv:68``, ``clearing`` inverted (partition control draw, survivor 109).
   Every reader sees the register inverted and its hold input toggles it, so it reads the loaded value again after every even number of cycles. It is read only at the end of an element, and every element ends a multiple of 256 cycles after the start.
 - ``rtl/ogm_query.sv:65``, bit 0 of the query output register stuck at 1 in its hold input (partition draw, survivor 7).

@@ -36,6 +36,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into two chains after global placement"
 
+# the partition alone, driven and observed at its own pins
+[[extra_bench]]
+top = "ogm_slice_tb"
+files = [
+  "rtl/ogm_clock_gate.sv",
+  "rtl/ogm_clock_mux.sv",
+  "rtl/ogm_sync.sv",
+  "rtl/ogm_sram.sv",
+  "rtl/ogm_warp_lane.sv",
+  "rtl/ogm_warp.sv",
+  "rtl/ogm_integ.sv",
+  "rtl/ogm_query.sv",
+  "rtl/ogm_banks.sv",
+  "rtl/ogm_bist.sv",
+  "rtl/ogm_slice_ctrl.sv",
+  "rtl/ogm_slice.sv",
+  "tests/ogm_slice_tb.sv",
+]
+plusargs = [
+  "+test=resets",
+  "+test=bist",
+  "+test=integration",
+  "+test=warp",
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+]
+
 [files]
 synth = "build/ogm_slice/results/asap7/ogm_slice/base/1_2_yosys.v"
 odb = "build/ogm_slice/results/asap7/ogm_slice/base/6_final.odb"
