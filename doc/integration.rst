@@ -5,10 +5,13 @@ Integration notes
 Pitlochry-OGM is delivered as the hard block ``ogm``, which contains eight placed copies of the partition ``ogm_slice`` (``u_slice0`` to ``u_slice7``, where partition n holds height slice n).
 The chip sees only the ports of ``ogm``. The partition's views are needed to rebuild the top or to read into its layout.
 
-The figures below come from two layouts, and each names its run.
-The partition is the layout rebuilt at commit 1dbb68e (runs/slice_route.rst), which gives SIGNOFF PASS.
-The top figures come from the four-pass ECO layout of commit 10ea276 (runs/top_route.rst, runs/signoff.csv), whose sign-off on the partitions' plain views gave SIGNOFF OPEN with only the DRC 'tool:' row left.
-The current flow builds the top on the partition views with OCV, balances its clock tree to the partitions' registers (commit 4922c64) and brings the east port registers' clock earlier in a fifth ECO pass (commit b729fb3); that layout's sign-off and flat timing figures are in runs/top_closure.rst and the README, and the open items below are that layout's. Outline, pins, bands, bumps and test access are the same on both layouts; the scan chains' repeaters, the clock figures and the ECO's size differ.
+The figures below come from the release build, which is ``make signoff`` of commit 1064440 from a clean checkout and an empty build folder, on eight threads.
+It builds the partition and its views, then the top on the partition views with OCV, and ends the top with its five-pass ECO after routing.
+The top's final layout is the five-pass ECO layout (build/ogm/results/asap7/ogm/eco/6_final.def), and the partition's is build/ogm_slice/results/asap7/ogm_slice/base/6_final.def.
+Sign-off figures come from ``signoff run`` at both levels in that build (build/signoff/ogm_slice and build/signoff/ogm). The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN with only its DRC 'tool:' row open.
+Placements and pin positions are read from the final DEF of each level, and the partition's abstract and clock tables from build/ogm_slice/views. The tables cite all of these as the release build (1064440).
+The figures of the project's own scan shift, BIST, IR map and flat timing checks come from older layouts, and each names its commit.
+The top's outline, pins, bands and bumps on the release layout are the same as on the four-pass ECO layout of commit 10ea276, but its clock tree, scan repeaters and ECO differ.
 The design is not signed off. The open items and their figures are listed at the end.
 
 Outline
@@ -21,13 +24,13 @@ die                         175.500 x 112.320 um         761.292 x 260.280 um
 die area                    19,712.16 um2                198,149.08 um2
 core                        172.800 x 108.000 um,        756.972 x 255.960 um,
                             lower left at (1.35, 2.16)   inset 2.16 um on every side
-standard-cell area          3,959.7 um2                  2,334.0 um2 of its own
+standard-cell area          3,959.7 um2                  2,341.7 um2 of its own
 macro area                  5,617.9 um2 (eight SRAMs)    157,697.3 um2 (eight partitions)
-core utilization            51.8%                        82.7%
-placed cells                32,519                       17,323 of its own
+core utilization            51.8%                        82.8%
+placed cells                32,519                       17,317 of its own
 signal layers               M1 to M6                     M2 to M7
 supply layers               M1, M2, M5, M6               M1, M2, M5 to M9
-record                      sign-off, 1dbb68e            sign-off, 10ea276
+record                      release build (1064440)      release build (1064440)
 ==========================  ===========================  ===============================
 
 Both die areas are within the specification's outline goals (19,800 um2 and 199,500 um2).
@@ -45,7 +48,7 @@ instances                       row    orientation  origin (um)
 ``u_slice4`` to ``u_slice7``    south  MX           same x; y 11.880
 ==============================  =====  ===========  =====================
 
-The spine runs from y 124.200 to 136.080 um. Both rows face it with their pin edge (placements from the final DEF of 10ea276).
+The spine runs from y 124.200 to 136.080 um. Both rows face it with their pin edge (placements from the release build's final DEF).
 
 Pins
 ====
@@ -53,7 +56,7 @@ Pins
 Top
 ---
 
-flow/ogm/pins.tcl assigns each port to a region by its prefix, and the flow's pin placer picks the layer and the place inside the region (positions from the final DEF of 10ea276).
+flow/ogm/pins.tcl assigns each port to a region by its prefix, and the flow's pin placer picks the layer and the place inside the region (positions from the release build's final DEF).
 
 ======  =======  ================================  =====  ===========================================================
 edge    layers   span (um)                         pins   ports
@@ -71,7 +74,7 @@ Partition
 ---------
 
 All 168 signal pins of ``ogm_slice`` lie on its south edge on M5 (flow/ogm_slice/pins.tcl), which faces the spine in both rows because the south row is mirrored.
-In the top they sit at y 136.080 um (north row) and y 124.200 um (south row), at the partition's own x.
+In the top they sit at y 136.080 um (north row) and y 124.200 um (south row), at the partition's own x. The positions below are from the partition's final DEF in the release build.
 
 ====================  ==========================================================================
 x (um)                ports
@@ -88,7 +91,7 @@ x (um)                ports
 68.940, 168.396       ``scan_out[0]``, ``scan_out[1]``
 ====================  ==========================================================================
 
-``qry_col`` spreads from 34.572 to 66.636 um. The supply pins are the partition's M6 straps outside the reserved bands, 17 on VDD and 17 on VSS, each 0.288 um wide from x 1.35 to 174.15 um, at a pitch of 4.16 um per net (the abstract of 1dbb68e).
+``qry_col`` spreads from 34.572 to 66.636 um. The supply pins are the partition's M6 straps outside the reserved bands, 17 on VDD and 17 on VSS, each 0.288 um wide from x 1.35 to 174.15 um, at a pitch of 4.16 um per net (the release build's abstract).
 
 Partition M6 bands
 ==================
@@ -107,7 +110,7 @@ middle   50.705 to 63.185      186.785 to 199.265        61.015 to 73.495
 upper    88.145 to 100.625     224.225 to 236.705        23.575 to 36.055
 =======  ====================  ========================  ========================
 
-The partition frame figures come from the partition's power-grid log (1dbb68e). The top frame figures follow from the instance origins above.
+The partition frame figures come from the partition's power-grid log in the release build and agree with the M6 obstruction of its abstract. The top frame figures follow from the instance origins above.
 The top routes signals over the array on M7 and uses M6 there only inside the bands. Its own M6 straps are kept off the partitions while its grid is built (flow/ogm/pdn.tcl, flow/ogm/pdn_bands.tcl).
 
 Power and bumps
@@ -118,7 +121,7 @@ Bumps stand on a 50 um grid centred on the die, in 15 columns and 5 rows with th
 VDD and VSS alternate along both axes, with VDD where column plus row is even, which gives 38 VDD and 37 VSS bumps.
 The 50 um pitch is not a multiple of the 187.488 um partition pitch, so each instance sees different feed points.
 scripts/bumps.tcl models a 16 um pad at each bump and feeds every M9 strap of the bump's net that lies wholly under the pad at three points 6 um apart.
-The resulting 252 VDD and 252 VSS feed points are in signoff/ogm.sources.toml, which is generated from the routed top by ``make top-sources``. It came out unchanged on the fourth layout and in the clean build of d3fb12d (runs/top_route.rst).
+The resulting 252 VDD and 252 VSS feed points are in signoff/ogm.sources.toml, which is generated from the routed top by ``make top-sources``. The release build wrote it again from its own layout, and it came out unchanged.
 
 ========  =================================================  =============================================
 layer     top                                                partition
@@ -143,8 +146,8 @@ At the workload's own power that is 2.4%, shared as 1.8% for the top (bumps to p
 ==========================================  ===========  =================================
 figure                                      value        record
 ==========================================  ===========  =================================
-whole design, warp pass, typical corner     239.7 mW     sign-off, 10ea276
-partition, warp pass                        29.1 mW      sign-off, 1dbb68e
+whole design, warp pass, typical corner     240.2 mW     release build (1064440)
+partition, warp pass                        29.2 mW      same
 of which SRAMs (estimate)                   19.4 mW      same
 top's own logic                             6.80 mW      runs/own_checks.rst (73069dc)
 partition logic                             9.75 mW      runs/own_checks.rst (73069dc)
@@ -152,6 +155,7 @@ partition logic                             9.75 mW      runs/own_checks.rst (73
 
 The SRAM ships a typical view only, so every power and drop figure that includes the SRAMs is an estimate.
 Sign-off takes its activity from the bench's warp pass, without cell delays, so glitch power is left out.
+The two logic rows are the powers that ``make ir-map`` took from sign-off on the older three-pass ECO layout (73069dc). In the release build, sign-off gives 6.74 mW to the top's own cells and 9.82 mW to the logic of one partition (29.18 mW less 19.36 mW of SRAMs).
 
 IR drop by instance
 ===================
@@ -159,18 +163,18 @@ IR drop by instance
 ================================  ====================================  =======  ===============================
 figure                            value                                 limit    record
 ================================  ====================================  =======  ===============================
-top, VDD                          1.519% (10.6 mV), at ``u_slice7``     1.8%     sign-off, 10ea276
+top, VDD                          1.523% (10.7 mV), at ``u_slice7``     1.8%     release build (1064440)
                                   (661.878, 70.244)
-top, VSS                          1.357% (9.5 mV), at ``u_slice0``      1.8%     same
+top, VSS                          1.360% (9.5 mV), at ``u_slice0``      1.8%     same
                                   (99.414, 189.651)
-partition, VDD / VSS              0.401% / 0.448%                       0.6%     sign-off, 1dbb68e
+partition, VDD / VSS              0.408% / 0.460%                       0.6%     same
 summed map, worst rail            2.168% (``u_slice7`` VDD, 1.666%      3.0%     runs/own_checks.rst (73069dc),
                                   at the top plus 0.502% own)                    runs/top_route.rst (10ea276)
 summed map, partition part        0.502% VDD, 0.561% VSS                         runs/own_checks.rst (73069dc)
 summed map, top's own cells       1.061%                                         same
 ================================  ====================================  =======  ===============================
 
-Sign-off's top figures are the drop from the bumps to the partition pins and its partition figures the drop from the pins to the cells, both at the workload's power. The summed map's figures are at 1.25 times that power.
+Sign-off's top figures are the drop from the bumps to the partition pins and its partition figures the drop from the pins to the cells, both at the workload's power. The summed map's figures are at 1.25 times that power, and come from ``make ir-map`` on the older three- and four-pass ECO layouts (73069dc and 10ea276).
 The summed map (``make ir-map``) solves the partition's grid with its measured power and the top's grid from the bump feed points, and adds each instance's top-level drop to the partition's own. It puts 3.5 mW on each of the five accessed SRAMs and 0.1 mW on the others.
 
 .. note::
@@ -205,31 +209,31 @@ Mean clock arrival in ps, propagated from the clock port with extracted parasiti
 =================================================  ============  ============  ============  =======================
 registers                                          slow (SS)     typical (TT)  fast (FF)     run
 =================================================  ============  ============  ============  =======================
-top's own, ``clk``, from the ``clk`` port          871.2         638.2         507.4         sign-off, 10ea276
-top's own, ``reg_clk``, from the ``reg_clk`` port  819.6         594.6         467.8         same
-top's own, ``scan_clk`` in ``shift``               975.4         716.5         571.1         same
-partition, from its ``clk`` pin, ideal edge        346.9         260.5         211.4         partition views,
-                                                   (324.0 to     (241.6 to     (194.8 to     1dbb68e
+top's own, ``clk``, from the ``clk`` port          834.3         611.6         486.3         release build (1064440)
+top's own, ``reg_clk``, from the ``reg_clk`` port  796.9         578.2         454.8         same
+top's own, ``scan_clk`` in ``shift``               946.4         696.3         555.4         same
+partition, from its ``clk`` pin, ideal edge        346.9         260.5         211.4         same, partition views
+                                                   (324.0 to     (241.6 to     (194.8 to
                                                    390.9)        297.7)        244.6)
-partition, from its ``clk`` pin driven by a BUFx2  361.1         269.6         217.7         sign-off, 1dbb68e
+partition, from its ``clk`` pin driven by a BUFx2  361.1         269.6         217.7         same, sign-off
 =================================================  ============  ============  ============  =======================
 
 The partition views' figures cover its 2,133 registers and are written by flow/ogm_slice_views/views.tcl into build/ogm_slice/views/ogm_slice_CORNER_clock.tsv (mean, minimum and maximum), from an SDC that puts no driving cell on ``clk``. Sign-off's partition SDC drives ``clk`` through a BUFx2, and its means are 14.2, 9.1 and 6.3 ps later.
 
-The top's tree is balanced to the partitions' clock pins plus the views' largest insertion.
-In the fifth layout's clock tree step (3a94866, estimate before routing, slow corner) that was 531.2 ps at the pins plus 397.2 ps of insertion.
-Flat timing of the three-pass ECO layout (73069dc) gives a mean of 823.6 ps over all 19,404 ``clk`` registers of the design at the slow corner, against 871.0 ps for the top's own registers (runs/own_checks.rst).
+The clock tree step brings the mean arrival at the top's own ``clk`` registers to the mean arrival at the partitions' ``clk`` pins plus the partition's mean insertion from the slow view's clock table.
+In the release build's clock tree step (estimate before routing, slow corner) that was 532.1 ps at the pins plus 346.9 ps of insertion, and the top's registers came to 876.5 ps.
+Flat timing of the older three-pass ECO layout (73069dc) gave a mean of 823.6 ps over all 19,404 ``clk`` registers of the design at the slow corner, against 871.0 ps for the top's own registers (runs/own_checks.rst).
 The arrival at the partitions' ``clk`` pins on the routed top was not measured at any corner.
 
 =======================================  ======================  =======  ==========================
 figure                                   SS / TT / FF            limit    run
 =======================================  ======================  =======  ==========================
-port skew, top, ``clk`` (173 registers)  28.1 / 23.7 / 21.4 ps   50 ps    sign-off, 10ea276
-port skew, top, ``reg_clk`` (64)         29.7 / 31.5 / 29.8 ps   250 ps   same
-port skew, top, ``scan_clk`` (228)       28.9 / 24.1 / 20.9 ps   500 ps   same
-port skew, partition (166)               41.5 / 35.4 / 31.7 ps   50 ps    sign-off, 1dbb68e
-clock pin slew at TT, top                27.7 ps                 60 ps    sign-off, 10ea276
-clock pin slew at TT, partition          35.7 ps                 60 ps    sign-off, 1dbb68e
+port skew, top, ``clk`` (172 registers)  34.0 / 24.6 / 20.4 ps   50 ps    release build (1064440)
+port skew, top, ``reg_clk`` (64)         28.3 / 30.3 / 28.7 ps   250 ps   same
+port skew, top, ``scan_clk`` (227)       32.8 / 24.3 / 19.3 ps   500 ps   same
+port skew, partition (166)               41.5 / 35.4 / 31.7 ps   50 ps    same
+clock pin slew at TT, top                27.2 ps                 60 ps    same
+clock pin slew at TT, partition          35.7 ps                 60 ps    same
 =======================================  ======================  =======  ==========================
 
 Resets
@@ -277,7 +281,7 @@ every port but ``test_atspeed`` in ``shift``                        2 ns on ``sc
 
 Every input is driven by a BUFx2 and every output loaded with 10 fF in the constraints (flow/sdc/ogm_func.sdc, flow/sdc/ogm_shift.sdc).
 Paths between ``clk`` and ``reg_clk``, and from ``scan_clk`` into either, are bounded by a 1 ns maximum delay without clock latency and have no hold check. Each such path ends in a two-flop synchronizer or in fields that the four-phase handshake holds still.
-Sign-off counts 21 exceptions over 400 endpoints, each with its reason in the SDC (sign-off, 10ea276).
+Sign-off counts 21 exceptions over 400 endpoints, each with its reason in the SDC (release build).
 
 Modes
 =====
@@ -357,7 +361,7 @@ register-side capture start     ``scan_in[0]``    146
 ==============================  ================  ======
 
 ``test_atspeed`` is a static setting. It only selects which bit of each pulse register opens the gate, and it is constrained by a 1 ns maximum delay from its port.
-The bench's ``registers`` run ends with 20 captures in test mode at each value of ``test_atspeed``, each checking the results and register accesses that the pulses move (runs/bench.rst). That run passes in sign-off's gate simulation of the final netlist from three random starts and from all ones (10ea276).
+The bench's ``registers`` run ends with 20 captures in test mode at each value of ``test_atspeed``, each checking the results and register accesses that the pulses move (runs/bench.rst). That run passes in sign-off's gate simulation of the final netlist from three random starts and from all ones (release build).
 
 Memory BIST
 ===========
@@ -387,7 +391,7 @@ buffer 1, bank 1, address 195, bit 5 at 0  ``bist_fail`` first high 3,722 cycles
                                            ``bist_start``
 =========================================  ===========================================
 
-At the top, BIST through the registers is the bench's ``bist`` run, which passes in sign-off's gate simulation of the final netlist (10ea276). A failing SRAM at the top was not simulated.
+At the top, BIST through the registers is the bench's ``bist`` run, which passes in sign-off's gate simulation of the final netlist (release build). A failing SRAM at the top was not simulated.
 
 Views and rebuilding
 ====================
@@ -415,12 +419,11 @@ target                   what it builds                                         
 ``make handoff`` writes, from the final databases: both levels' GDS; the LEF abstract of the partition and of the top; Liberty of each level at the slow, typical and fast corners, each from an SDC without a driving cell and one corner a session, the partition's with and without OCV; the final netlists of both levels, with and without physical cells; SPEF of each level at each corner; the SDC of each level for each mode (``func``, ``shift``); and the top's power source list from the bumps.
 It ends with a generated manifest that lists each file with its size and the commit and run that made it, and it fails when any view is missing or empty. No hand-off run is recorded yet.
 
-``make signoff`` from a clean checkout of d3fb12d took 3 h 17 min to build both levels and the three-pass ECO, and 2 h 15 min for the sign-off steps, on eight threads (runs/top_route.rst).
-A clean ``make signoff`` of 6b86da5 took 42 minutes for the partition and its views, 41 for the top, 1 h 41 min for the four-pass ECO and 37 minutes for the two sign-off runs (runs/top_closure.rst). The fifth pass adds about 25 minutes.
+The release build took 43 minutes for the partition and its views, 37 for the top, 1 h 58 min for the five-pass ECO with fill and GDS, and 33 minutes for the two sign-off runs, after which the project's own checks run (times from build/stamps and the two sign-off reports).
 
-Sign-off's DRC runs on sampled windows, 416 of the top's 2,079 and 44 of the partition's 216 (10ea276 and 1dbb68e).
+Sign-off's DRC runs on sampled windows, 416 of the top's 2,079 and 44 of the partition's 216 (release build).
 The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the cells' pins and extracts no device, and it has no antenna rules.
-The top's sign-off times the partitions through their plain timing views, which carry no OCV derate of the partition's own paths and time each input at a sharp edge. The flat timing check (``make flat-timing``) times the whole netlist instead.
+The top's sign-off times the partitions through their timing views with OCV (``_ocv``), which add the derate of the partition's own paths to each input's setup and hold and table each input's setup by the edge at the pin. The flat timing check (``make flat-timing``) times the whole netlist instead.
 
 Open items
 ==========
