@@ -10,7 +10,7 @@ It builds the partition and its views, then the top on the partition views with 
 The top's final layout is the five-pass ECO layout (build/ogm/results/asap7/ogm/eco/6_final.def), and the partition's is build/ogm_slice/results/asap7/ogm_slice/base/6_final.def.
 Sign-off figures come from ``signoff run`` at both levels in that build (build/signoff/ogm_slice and build/signoff/ogm). The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN with only its DRC 'tool:' row open.
 Placements and pin positions are read from the final DEF of each level, and the partition's abstract and clock tables from build/ogm_slice/views. The tables cite all of these as the release build (1064440).
-The figures of the project's own scan shift, BIST, IR map and flat timing checks come from older layouts, and each names its commit.
+The project's own checks (scan shift, BIST, IR map and flat timing) ran in the same build.
 The top's outline, pins, bands and bumps on the release layout are the same as on the four-pass ECO layout of commit 10ea276, but its clock tree, scan repeaters and ECO differ.
 The design is not signed off. The open items and their figures are listed at the end.
 
@@ -149,13 +149,13 @@ figure                                      value        record
 whole design, warp pass, typical corner     240.2 mW     release build (1064440)
 partition, warp pass                        29.2 mW      same
 of which SRAMs (estimate)                   19.4 mW      same
-top's own logic                             6.80 mW      runs/own_checks.rst (73069dc)
-partition logic                             9.75 mW      runs/own_checks.rst (73069dc)
+top's own logic                             6.74 mW      same
+partition logic                             9.82 mW      same
 ==========================================  ===========  =================================
 
 The SRAM ships a typical view only, so every power and drop figure that includes the SRAMs is an estimate.
 Sign-off takes its activity from the bench's warp pass, without cell delays, so glitch power is left out.
-The two logic rows are the powers that ``make ir-map`` took from sign-off on the older three-pass ECO layout (73069dc). In the release build, sign-off gives 6.74 mW to the top's own cells and 9.82 mW to the logic of one partition (29.18 mW less 19.36 mW of SRAMs).
+The partition's logic is its 29.18 mW less 19.36 mW of SRAMs.
 
 IR drop by instance
 ===================
@@ -168,13 +168,13 @@ top, VDD                          1.523% (10.7 mV), at ``u_slice7``     1.8%    
 top, VSS                          1.360% (9.5 mV), at ``u_slice0``      1.8%     same
                                   (99.414, 189.651)
 partition, VDD / VSS              0.408% / 0.460%                       0.6%     same
-summed map, worst rail            2.168% (``u_slice7`` VDD, 1.666%      3.0%     runs/own_checks.rst (73069dc),
-                                  at the top plus 0.502% own)                    runs/top_route.rst (10ea276)
-summed map, partition part        0.502% VDD, 0.561% VSS                         runs/own_checks.rst (73069dc)
-summed map, top's own cells       1.061%                                         same
+summed map, worst rail            2.180% (``u_slice7`` VDD, 1.670%      3.0%     ``make ir-map``, release build
+                                  at the top plus 0.511% own)                    (runs/ir_map_instances.tsv)
+summed map, partition part        0.511% VDD, 0.575% VSS                         same
+summed map, top's own cells       1.066%                                         same
 ================================  ====================================  =======  ===============================
 
-Sign-off's top figures are the drop from the bumps to the partition pins and its partition figures the drop from the pins to the cells, both at the workload's power. The summed map's figures are at 1.25 times that power, and come from ``make ir-map`` on the older three- and four-pass ECO layouts (73069dc and 10ea276).
+Sign-off's top figures are the drop from the bumps to the partition pins and its partition figures the drop from the pins to the cells, both at the workload's power. The summed map's figures are at 1.25 times that power.
 The summed map (``make ir-map``) solves the partition's grid with its measured power and the top's grid from the bump feed points, and adds each instance's top-level drop to the partition's own. It puts 3.5 mW on each of the five accessed SRAMs and 0.1 mW on the others.
 
 .. note::
@@ -222,7 +222,7 @@ The partition views' figures cover its 2,133 registers and are written by flow/o
 
 The clock tree step brings the mean arrival at the top's own ``clk`` registers to the mean arrival at the partitions' ``clk`` pins plus the partition's mean insertion from the slow view's clock table.
 In the release build's clock tree step (estimate before routing, slow corner) that was 532.1 ps at the pins plus 346.9 ps of insertion, and the top's registers came to 876.5 ps.
-Flat timing of the older three-pass ECO layout (73069dc) gave a mean of 823.6 ps over all 19,404 ``clk`` registers of the design at the slow corner, against 871.0 ps for the top's own registers (runs/own_checks.rst).
+Flat timing of the release build gave a mean of 806.8 ps over all 19,404 ``clk`` registers of the design at the slow corner, against 834.3 ps for the top's own 2,276, so the top's registers are clocked 31.1 ps after the partitions' (13.4 ps at the fast corner).
 The arrival at the partitions' ``clk`` pins on the routed top was not measured at any corner.
 
 =======================================  ======================  =======  ==========================
@@ -256,7 +256,7 @@ The lengths and the behaviour of a register access during either reset are speci
 ``rst_n`` is registered at the top's port and twice more on its way into the partitions, so a partition enters and leaves reset two cycles after the top's own logic.
 The register-side controller takes ``rst_n`` through a ``clk`` register and a two-flop synchronizer on ``reg_clk``.
 After ``rst_n`` is released every partition clears its active buffer, one address of four banks a cycle for 256 cycles, and no streaming port is ready until the clear pass has ended.
-On the partition's final netlist ``clear_done`` rises 258 cycles after its ``rst_n`` pin is released (``make bist-stuck``, 1dbb68e).
+On the partition's final netlist ``clear_done`` rises 258 cycles after its ``rst_n`` pin is released (``make bist-stuck``, release build).
 The time from the release at the top's port to the first ready output was not measured.
 The tester must hold ``rst_n`` high while ``scan_en`` is high. The shift-mode constraints assume it.
 
@@ -309,7 +309,7 @@ The design is full scan with SDFH flops. SDFH has only an inverted output, so th
 The top has 16 chains. Chain 2n carries partition n's chain 0 and chain 2n+1 its chain 1, each behind 145 to 147 of the top's own scan flops, which are spread over all 16 chains at their heads.
 A lockup latch follows the last register of every segment, including where a chain leaves the top for a partition.
 Each partition has two chains, the west half of its flops on chain 0 and the east half on chain 1.
-``make scan-shift-top`` traced the four-pass ECO layout (10ea276, runs/top_route.rst) and ``make scan-shift`` the partition of 1dbb68e (runs/own_checks.rst):
+``make scan-shift-top`` and ``make scan-shift`` traced the final netlists of the release build:
 
 ===================  ======================================  ========================================
 figure               top                                     partition
@@ -324,7 +324,7 @@ unchained registers  13 (the controllers' pulse registers,   0
 ===================  ======================================  ========================================
 
 The longest chain holds 1,214 flops, so a load takes at least 1,214 ``scan_clk`` cycles.
-Whether a chain inverts from ``scan_in`` to ``scan_out`` depends on its stitch. On the four-pass layout chains 0, 2, 6, 8, 10 and 14 pass the data true and the other ten invert it. On the partition, chain 0 inverts and chain 1 does not.
+Whether a chain inverts from ``scan_in`` to ``scan_out`` depends on its stitch. In the release build chains 0, 2, 6, 8, 10 and 14 pass the data true and the other ten invert it. On the partition, chain 0 inverts and chain 1 does not.
 The flow writes no scan DEF. The chain order is in the trace that ``make scan-shift-top`` writes (build/own/scan_shift_top/chains.txt).
 
 While ``scan_en`` is high, every SRAM wrapper holds its chip enable low, so shifting never writes the grid, and ``scan_en`` reaches the scan flops, clock gates and SRAM wrappers without a register at the partition pins.
@@ -349,7 +349,7 @@ A capture runs as follows:
 The scan shift simulation of the top uses a window of 60 ``clk`` cycles after one ``scan_clk`` pulse of 5 ns. A pattern that loads a capture-start register with 1 was not simulated.
 
 The capture enables are scan flops on ``scan_clk`` that hold their value outside shift, so they keep the loaded value through the capture.
-On the four-pass layout they stand at these places, counted from 0 at ``scan_in`` (``make scan-shift-top``, 10ea276). The places change with each stitch and are printed by every run of that target.
+In the release build they stand at these places, counted from 0 at ``scan_in`` (``make scan-shift-top``). The places change with each stitch and are printed by every run of that target.
 
 ==============================  ================  ======
 register                        chain             flop
@@ -376,7 +376,7 @@ Each partition runs March C- on buffer 0 and then on buffer 1, four SRAMs at a t
 BIST ends with both buffers at zero and buffer 0 active, so it also clears the grid.
 A register access takes about four ``reg_clk`` and six ``clk`` cycles from ``reg_req`` to ``reg_ack`` (doc/interface.rst).
 
-``make bist-stuck`` on the partition's final netlist (1dbb68e, runs/own_checks.rst) gave:
+``make bist-stuck`` on the partition's final netlist (release build) gave:
 
 =========================================  ===========================================
 case                                       result
@@ -428,7 +428,7 @@ The top's sign-off times the partitions through their timing views with OCV (``_
 Open items
 ==========
 
-The list reflects the top layout of commit b729fb3 in the working build (runs/top_closure.rst, signoff/pending).
+The list reflects release 1.0, the release build of commit 1064440 (runs/release_1_0.rst, signoff/pending).
 
 =========================================  ========================================================  =========================
 item                                       figure                                                    record
@@ -437,19 +437,18 @@ top DRC, 'tool:' row in signoff/pending    9,334 markers (9,226 M4.W.3, 108 M4.S
                                            an SRAM inside a partition, where the top's sign-off      ``make drc-sram``
                                            takes the SRAM as an empty cell; the partition's own
                                            DRC on the same GDS passes
-clean rebuild                              ``make signoff`` has not run from a clean checkout of     runs/top_closure.rst
-                                           b729fb3; a clean build of 6b86da5 repeated the working
-                                           build's databases and sign-off through the four-pass ECO
-boundary skew                              the top's registers 31.1 ps (SS) and 13.4 ps (FF) after   runs/top_closure.rst
+release run of the top                     ``signoff run --release`` gives SIGNOFF FAIL on the       runs/release_1_0.rst
+                                           DRC row above, since nothing may be open at a release;
+                                           the partition's gives SIGNOFF PASS
+boundary skew                              the top's registers 31.1 ps (SS) and 13.4 ps (FF) after   runs/release_1_0.rst
                                            the partitions' in flat timing, which passes
-ECO after routing                          five passes, about 2 h; the first two still move 11       runs/top_closure.rst
+ECO after routing                          five passes, 1 h 58 min; the first two still move 11      runs/top_closure.rst
                                            port register leaves with 20 delay buffers, and the
                                            fifth gives one clock net a wider non-default rule
 bench                                      mutant survivors (top 3 of 30 and 1 of 20, partition 1    runs/bench.rst
                                            of 30 and 2 of 20 with its own bench), each argued
                                            from the RTL to lie outside what the specification
                                            defines at the pins
-release                                    not made                                                  none yet
 test coverage not simulated                scan capture with ``test_atspeed`` 1 at gate level in     runs/own_checks.rst
                                            the scan shift simulation, a capture-start register
                                            loaded with 1, a failing SRAM at the top

@@ -38,6 +38,8 @@ ogm            4922c64    ECO, GDS        +8.9     0         -22.6   0         9
 ogm_slice      6b86da5    routed, GDS     +41.5    0         +17.8   0         0       3,960            top_closure.rst
 ogm            6b86da5    ECO, GDS        +8.9     0         -22.6   0         9,334   2,342 (top own)  top_closure.rst
 ogm            b729fb3    ECO, GDS        +6.4     0         +4.8    0         9,334   2,342 (top own)  top_closure.rst
+ogm_slice      1064440    routed, GDS     +41.5    0         +17.8   0         0       3,960            release_1_0.rst
+ogm            1064440    ECO, GDS        +6.4     0         +4.8    0         9,334   2,342 (top own)  release_1_0.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -50,3 +52,4 @@ The d3fb12d rows are ``make signoff`` from a clean checkout (a fresh clone and b
 (g) are scratch tops built while commit 4922c64 was written: top6 (the flow on the partition views with OCV, tabled by the input edge, and the clock tree balanced to the partitions' registers) and top7 (with the scan outputs' chains laid along the spine); the 4922c64 rows are top8, which adds the scan inputs' chains, and its ECO layout now stands in the working build. The global route rows are the step's own figures on estimated wires; 4922c64's ECO row is sign-off's, against the views with OCV, whose hold misses lie at the east port registers' inputs.
 The 6b86da5 rows are ``make signoff`` from a clean checkout of that commit; every database equals the working build's of 4922c64.
 b729fb3 adds the fifth ECO pass (the east port registers' clock) to the working build's four-pass route; its DRC markers all lie on the partitions' SRAMs, so the top is SIGNOFF OPEN on the 'tool:' row alone. It was not built from a clean checkout.
+The 1064440 rows are release 1.0, ``make signoff`` from a clean checkout on a machine set up anew; its top is the five-pass ECO layout, with the same sign-off figures as b729fb3's working build.

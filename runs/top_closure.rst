@@ -270,4 +270,6 @@ The global route step's databases differ in bytes (006da73e459f5786 and 6afccd00
 Its sign-off gave the same figures: the partition SIGNOFF PASS, the top SIGNOFF OPEN with setup +8.9 ps and hold -22.6 ps on the then ``ogm:slack:*`` row and the DRC row, and its ``record`` check found all 19 recorded figures equal to runs/signoff.csv.
 The build took 42 minutes for the partition and its views, 41 for the top, 1 h 41 min for the four-pass ECO (to 00:02), and 37 minutes for the two sign-off runs; the project's own checks followed.
 So the flow of 4922c64 repeats from a clean checkout at 8 threads; the fifth pass (b729fb3) was built only in the working build, from top8's four-pass route.
+The release build (``make signoff`` of 1064440 in a fresh clone on a machine set up anew, runs/release_1_0.rst) wrote the same partition database and the same top databases through the base layout's 6_final, byte for byte, as the table above.
+Its five-pass ECO layout gave the same sign-off figures as the working build of b729fb3 (setup +6.4 ps, hold +4.8 ps, all 19 recorded figures equal), whose databases were no longer on the machine to compare.
 

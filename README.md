@@ -7,39 +7,40 @@ It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice
 
 ![routed top](doc/pictures/ogm_route.png)
 
-The design is **not signed off**.
-The partition gives SIGNOFF PASS, and the top SIGNOFF OPEN with only its DRC 'tool:' row open (`signoff run --record` on the working build of commit b729fb3): setup and hold are met at every corner and mode against the partition views with OCV, and flat timing of both levels passes in all four corner and mode sessions.
-That top layout was built in the working build (the flow of 4922c64 and the fifth ECO pass of b729fb3), not yet from a clean checkout; a clean `make signoff` of the four-pass flow (6b86da5) wrote the same databases as the working build through its four-pass ECO and gave the same sign-off (runs/top_closure.rst).
+This is release 1.0, commit 1064440 (tag `release-1.0`), and the design is **not signed off**.
+`make signoff` from a clean checkout of that commit (runs/release_1_0.rst) gives SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, with only the top's DRC 'tool:' row open; every project check that it runs passes, and it ends with `make handoff` (`signoff: every step passed`).
+Setup and hold are met at every corner and mode against the partition views with OCV, and flat timing of both levels passes in all four corner and mode sessions.
+The figures below are from that run (the release build). Later commits add the partition's own bench (tests/ogm_slice_tb.sv, which counts neither at a release nor in gate simulation) and records, and change no RTL, flow script or constraint.
 The partition's picture is doc/pictures/ogm_slice_route.png; hand-off and integration notes are in doc/integration.rst.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | measured (release build) | run |
 |---|---|---|---|
-| core clock, setup | 1.0 GHz at SS | partition +41.5 ps; top +6.4 ps against the partition views with OCV; flat timing of both levels +8.89 ps (slow func) | runs/slice_route.rst (1dbb68e); runs/top_closure.rst (top of b729fb3, working build) |
+| core clock, setup | 1.0 GHz at SS | partition +41.5 ps; top +6.4 ps against the partition views with OCV; flat timing of both levels +8.89 ps (slow func) | sign-off of both levels; `make flat-timing` |
 | hold, every corner and mode | met | partition +17.8 ps; top +4.8 ps (func and shift FF); flat timing +4.76 ps (fast) | same |
-| warp pass | at most 2,048 cycles | 1,024 cycles | bench `+test=workload` (d3191d5) |
+| warp pass | at most 2,048 cycles | 1,024 cycles | sign-off bench, `+test=workload` |
 | integration of a 1,024-beat row burst | 1,024 cycles | 1,024 cycles | same |
 | outline | partition at most 19,800 um2, top at most 199,500 um2 | 19,712 um2 and 198,149 um2 | sign-off goals |
-| partition cells | about 27,000 | 28,489 after synthesis (`LANES` = 8) | runs/signoff.csv |
-| power, warp pass | | partition 29.2 mW; whole design 240.2 mW (macros an estimate on a typical-only SRAM view) | sign-off power (top of b729fb3) |
-| static IR drop | 3% per rail in every instance at 1.25 times the warp-pass power | partition 0.448%; top 1.523% from the bumps; the project's summed map: worst 2.167% (u_slice7 VDD), every instance in runs/ir_map_instances.tsv | runs/own_checks.rst |
-| port register skew | 50 ps | partition 41.5 ps; top 34.1 ps | sign-off clocks |
-| SLVT share | at most 35% of cells | 28.85% | runs/own_checks.rst |
-| query latency | at most 9 cycles | 6 cycles | runs/own_checks.rst |
+| partition cells | about 27,000 | 28,489 after synthesis (`LANES` = 8) | sign-off figures |
+| power, warp pass | | partition 29.2 mW; whole design 240.2 mW (macros an estimate on a typical-only SRAM view) | sign-off power |
+| static IR drop | 3% per rail in every instance at 1.25 times the warp-pass power | partition 0.460%; top 1.523% from the bumps; the project's summed map: worst 2.180% (u_slice7 VDD), every instance in runs/ir_map_instances.tsv | sign-off ir; `make ir-map` |
+| port register skew | 50 ps | partition 41.5 ps; top 34.0 ps | sign-off clocks |
+| SLVT share | at most 35% of cells | 27.66% of the placed partition's 28,175 cells | `make vt-mix` |
+| query latency | at most 9 cycles | 6 cycles | `make query-latency` |
 | DRC, LVS and routing | clean | partition pass; top LVS and routing pass, DRC 9,334 markers, every one on a partition's SRAM | sign-off, `make drc-sram` |
 
+Every figure comes from `make signoff` of commit 1064440 in a clean checkout (runs/release_1_0.rst).
 Figures of paths that touch the SRAMs are estimates, because the SRAM ships a typical view only.
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record; the RTL of both levels, frozen at ce3e384 with the two later changes listed in doc/plan.rst; the self-checking bench, eleven runs passing at both levels with the mutant bars met (runs/bench.rst); the partition, signed off; the top's floorplan, power grid from the bumps, sixteen scan chains, clock tree balanced to the partitions' registers, routing, GDS and scripted ECO; the timing views of the partition with its OCV derate and its input setup tabled by the edge at the pin, which the top's flow and sign-off read; the port budgets' reference, the same in sign-off and flat timing; hold at the east port registers, closed by the fifth ECO pass on their clock; flat timing across the partition boundary; repeatable builds at a fixed thread count (the four-pass flow: a clean build equalled the working build); `make handoff` and the project's own checks.
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record; the RTL of both levels, frozen at ce3e384 with the two later changes listed in doc/plan.rst; the self-checking bench, eleven runs passing at both levels with the mutant bars met, and a bench of the partition alone at its own pins (runs/bench.rst); the partition, signed off; the top's floorplan, power grid from the bumps, sixteen scan chains, clock tree balanced to the partitions' registers, routing, GDS and scripted ECO; the timing views of the partition with its OCV derate and its input setup tabled by the edge at the pin, which the top's flow and sign-off read; the port budgets' reference, the same in sign-off and flat timing; flat timing across the partition boundary; repeatable builds at a fixed thread count (the release build wrote every database that the earlier clean build recorded, byte for byte); `make handoff` and the project's own checks; release 1.0.
 
 Open:
-- `make signoff` has not been run from a clean checkout of b729fb3; the top's closing layout was made in the working build. The clean run of 6b86da5 (the four-pass flow) repeated the working build's databases and sign-off exactly, with the hold misses that the fifth pass now fixes.
-- The top's DRC on its 'tool:' row (below).
-- Release 1.0 has not been made.
-- The ECO after routing has five passes (about 2 h); the first two still move 11 port register leaves, which the clock tree step should place instead (runs/top_closure.rst).
+- The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
+- The ECO after routing has five passes (1 h 58 min in the release build); the first two still move 11 port register leaves, which the clock tree step should place instead (runs/top_closure.rst).
+- Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
 
@@ -60,6 +61,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks that need no routed layout, each also on its bad input.
 
-`make signoff` rebuilds both levels to GDS, runs the top's five-pass ECO (`make top-eco`, about 2 h), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`. It takes about five hours on eight threads and runs outside CI.
+`make signoff` rebuilds both levels to GDS, runs the top's five-pass ECO (`make top-eco`, about 2 h), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`. In the release build it took 6 h 0 min on eight threads (3 h 51 min to the end of sign-off), and it runs outside CI.
 Other targets: `make slice-final`, `make slice-final-views`, `make top-final`, `make top-eco`, `make handoff`, `make drc-sram`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
