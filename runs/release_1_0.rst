@@ -82,22 +82,22 @@ Own checks
 
 Each of the project's checks ran on the release build's final netlists and databases, and each ran again on its bad input, where it failed as it must.
 
-==================  ==========================================================================  ========
-check               result                                                                      bad input
-==================  ==========================================================================  ========
-``drc-sram``        PASS, all 9,334 counted markers lie on an SRAM (9,226 M4.W.3, 108 M4.S.2)   fails
-``scan-shift``      PASS, partition: 2,133 scan flops on 2 chains, 3 seeds                      fails
-``scan-shift-top``  PASS, top: 19,388 scan flops on 16 chains of 1,211 to 1,214, 36 lockup      fails
-                    latches, 13 registers without scan, 2,428 load and 2,428 unload cycles
-``bist-stuck``      PASS, ``clear_done`` 258 cycles after reset, ``bist_done`` 5,124 cycles     fails
+==================  ===========================================================================  =========
+check               result                                                                       bad input
+==================  ===========================================================================  =========
+``drc-sram``        PASS, all 9,334 counted markers lie on an SRAM (9,226 M4.W.3, 108 M4.S.2)    fails
+``scan-shift``      PASS, partition: 2,133 scan flops on 2 chains, 3 seeds                       fails
+``scan-shift-top``  PASS, top: 19,388 scan flops on 16 chains of 1,211 to 1,214 flops,           fails
+                    36 lockup latches, 13 registers without scan, 2,428 load and unload cycles
+``bist-stuck``      PASS, ``clear_done`` 258 cycles after reset, ``bist_done`` 5,124 cycles      fails
                     after ``bist_start``, a stuck cell raises ``bist_fail`` after 440 and 3,722
-``flat-timing``     PASS in all four sessions (below)                                           fails
-``ir-map``          PASS, worst u_slice7 VDD 2.180% at 1.25 times the warp pass                 fails
-``fourstate``       PASS                                                                        fails
-``vt-mix``          PASS, SLVT is 27.66% of the placed partition's 28,175 cells                 fails
-``query-latency``   PASS, 6 cycles from issue to the reduction, limit 9                         fails
-``handoff``         PASS, 28 views, 613,465,990 bytes (below)                                   fails
-==================  ==========================================================================  ========
+``flat-timing``     PASS in all four sessions (below)                                            fails
+``ir-map``          PASS, worst u_slice7 VDD 2.180% at 1.25 times the warp pass                  fails
+``fourstate``       PASS                                                                         fails
+``vt-mix``          PASS, SLVT is 27.66% of the placed partition's 28,175 cells                  fails
+``query-latency``   PASS, 6 cycles from issue to the reduction, limit 9                          fails
+``handoff``         PASS, 28 views, 613,465,990 bytes (below)                                    fails
+==================  ===========================================================================  =========
 
 Flat timing of both levels::
 

@@ -146,21 +146,21 @@ Only the changed nets lose their wires.
 
 Three runs of the pass on top8's four-pass route:
 
-==========================  ===================================  ========================================================
-run                         rule on the east wire                result
-==========================  ===================================  ========================================================
-top8p5 (scratch, 7 threads) double width and spacing on M2 to    sign-off timing (``--only timing``): every slack item
-                            M7; leaves BUFx6f_ASAP7_75t_SL       passes, setup +6.3 ps, hold +4.8 ps
-working build, 8 threads    the same                             ``signoff run --record``: slack and clocks pass, but 10
-                                                                 DRC markers lie on the widened net (8 M4.W.3, 2 M6.W.3),
-                                                                 off the SRAMs: a design fault
-scratch, 8 threads          1.5 times the width on M4 to M7      detailed route stopped by hand at iteration 39 with 63 to
-                                                                 80 rectangle-only and enclosure violations at the vias
-working build, 8 threads    3 times the width on M4 to M7; 30    the wire ran on M2 and M3 (60.1 ps at FF); hold missed
-                            ps of setup kept for the rule        again, -20.0 ps shift FF, -8.8 ps func FF
-working build, 8 threads    2.5 times the width on M4 to M7,     below; the commit's rule
-                            twice on M2 and M3; 30 ps kept
-==========================  ===================================  ========================================================
+============================  ===================================  ========================================================
+run                           rule on the east wire                result
+============================  ===================================  ========================================================
+top8p5 (scratch, 7 threads)   double width and spacing on M2 to    sign-off timing (``--only timing``): every slack item
+                              M7; leaves BUFx6f_ASAP7_75t_SL       passes, setup +6.3 ps, hold +4.8 ps
+working build, 8 threads      the same                             ``signoff run --record``: slack and clocks pass, but 10
+                                                                   DRC markers lie on the widened net (8 M4.W.3, 2 M6.W.3),
+                                                                   off the SRAMs: a design fault
+scratch, 8 threads            1.5 times the width on M4 to M7      detailed route stopped by hand at iteration 39 with 63 to
+                                                                   80 rectangle-only and enclosure violations at the vias
+working build, 8 threads      3 times the width on M4 to M7; 30    the wire ran on M2 and M3 (60.1 ps at FF); hold missed
+                              ps of setup kept for the rule        again, -20.0 ps shift FF, -8.8 ps func FF
+working build, 8 threads      2.5 times the width on M4 to M7,     below; the commit's rule
+                              twice on M2 and M3; 30 ps kept
+============================  ===================================  ========================================================
 
 The deck forbids widths of an even multiple of the minimum on M4 to M7 (M4.W.3 to M7.W.3); the double-width wire broke it at its ends only.
 With double width the east wire took 25.4 ps at SS and 26.0 ps at FF (51.7 before), and the five leaves moved to 27 to 36 ps before the mean at SS and 4 to 10 ps before it at FF.
