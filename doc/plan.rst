@@ -401,6 +401,21 @@ A pattern enables one domain only, so no capture launches data from one domain i
 
 Functional clock gates (warp lanes, integration, BIST, transform setup) are ``ogm_clock_gate`` instances whose test enable is ``scan_en``.
 
+Clock trees
+-----------
+
+Each level's tree is built by the flow's clock tree step and balanced at SS on placement estimates; every figure of the built trees is in doc/integration.rst with its run.
+
+In the partition the tree starts at the ``clk`` pin, and each SRAM's clock pin sits alone behind its wrapper's clock gate.
+The partition's views carry its registers' mean insertion at each corner, which the top's tree balances against.
+
+At the top, ``clk`` enters at the south edge centre and passes the core controller before its tree; the tree's delay chains are trimmed until the top's own registers come, on average, as long after the partitions' ``clk`` pins as the partitions' registers do.
+Each leaf buffer stands at its registers, no leaf spans more than 24 um, and a tree wire longer than 70 um gets a repeater halfway.
+The port registers (every register on a path from or to a port) sit at the west and east ends of the spine and at the south edge, at the ends of the tree's longest branches, where wire delay, nearly the same at every corner, would outweigh cell delay, which is about 1.7 times slower at SS than at FF.
+Each of their leaves is fed by a designed branch: from a tap on the leaf's own path up the tree, with a BUFx12 at the tap and then every 90 um at most along the spine and channels; the first branch from a tap is its trunk, and the other leaves on that tap hang on the trunk repeater nearest them.
+The tap, and where the registers come early a few more repeaters, are chosen so that the port registers come nearest the mean arrival of ``clk``'s registers at SS and FF together.
+The register port side's tree, after the register controller, is delayed by a chain of buffers to the core's mean arrival, so that shift mode, which clocks both sides from ``scan_clk``, has no skew between them.
+
 Resets
 ------
 

@@ -36,6 +36,7 @@ export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(mod
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_func.sdc
 export OGM_SDC_FILE = $(SDC_FILE)
+export OGM_SHIFT_SDC_FILE = $(PROJECT_ROOT)/flow/sdc/ogm_shift.sdc
 
 # synthesis
 # The same settings as the partition's: LVT first for flops and clock

@@ -223,9 +223,20 @@ check_placement -verbose
 global_connect
 top_hold_scan_enable
 
+# shift-mode hold (shift_hold.tcl)
+source $::env(OGM_FLOW_DIR)/shift_hold.tcl
+report_worst_slack -max
+shift_hold_repair cts placement $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the port registers' clock arrival after the step
+port_arrival_report $::env(REPORTS_DIR)/port_arrival_4_cts.tsv cts

@@ -7,3 +7,7 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# the port registers' clock arrival on the final extraction
+source $::env(OGM_FLOW_DIR)/port_arrival.tcl
+port_arrival_report $::env(REPORTS_DIR)/port_arrival_6_final.tsv final

@@ -1,0 +1,74 @@
+=====================================================
+Top clock tree for the port registers, and one ECO
+=====================================================
+
+These runs move the systematic fixes of release 1.0's five-pass ECO (runs/top_closure.rst) into the stages that cause them: the port registers' clock into the clock tree step, shift-mode hold into the flow's own repair, and the ECO after routing down to one pass of residual repair (issue 19, items 1 to 3).
+All builds run at 8 threads on the partition of the release build (database sha1 66135ef0501f2456, rebuilt on this machine with the same bytes) and start from one synthesis and placement of the top (working build ``base``, flow files of this change).
+Release 1.0's top was rebuilt beside them from commit 1064440 in a separate checkout (``r10``), so that its figures below come from the same machine.
+
+Port register branches in the clock tree step
+==============================================
+
+The tree builder balances every sink at SS on placement estimates.
+After it, the clock tree step of release 1.0 moved each leaf buffer to its registers, split every tree wire longer than 70 um with a repeater halfway, trimmed the top-only delay chains to the partitions' insertion, and then lifted every port register's leaf one buffer (``port_leaves.tcl``).
+On release 1.0's clock tree database (``r10``, the project's table ``scripts/port_arrival/port_arrival.tcl`` on the step's own estimate) the 157 ``clk`` port registers came from 72.0 ps before to 76.9 ps after the mean of ``clk``'s registers at SS, and from 44.5 ps before to 54.6 ps after it at FF; the ECO's first two passes then moved 11 of those leaves with 20 delay buffers.
+
+Without the lift, the step's trials (below) found the east and west port leaves 66 to 75 ps after the mean at SS and 48 to 51 ps after it at FF, behind the halfway repeaters of their 140 um wires and below delay chains that also feed partition clock pins and so keep their length.
+flow/ogm/port_leaves.tcl now gives each port leaf a branch of its own design (its header has the rules): a tap chosen on the leaf's own path up the tree, the first repeater at the tap so that the tree sees one input pin there, a BUFx12 every 90 um at most along the spine and channels, and the leaf at its registers; the first branch from a tap is that tap's trunk, and later leaves on the same tap hang on the trunk repeater nearest them.
+Trials climb the tree while the leaf's port registers come late at either corner and add repeaters where they come early, and the trial whose registers come nearest the mean at SS and FF together is built.
+
+Trials of the step on the same placement (each the step's log and table; the global route step's timing is its own, after its repairs, setup at SS and hold at FF in functional mode; release 1.0's port register figures are the project's table for its clock tree and global route databases, the latter routed globally again in the table's session):
+
+==========================================  ===============================  ===============================  ===========================
+build                                       ``clk`` port registers, CTS      ``clk`` port registers, GRT      global route step
+                                            SS / FF (ps from the mean)       SS / FF (ps from the mean)       setup WNS / TNS, hold (ps)
+==========================================  ===============================  ===============================  ===========================
+r10: release 1.0, lift of one buffer        -72.0..+76.9 / -44.5..+54.6      -71.7..+74.5 / -43.8..+61.2      -17.04 / -91.79, -3.02
+60 um pitch, repeaters along the wire       not written (the step stopped)   --                               --
+60 um pitch, first repeater at the tap      -4.4..+35.4 / -2.4..+25.0        -22.6..+37.9 / -7.3..+26.1       -2.87 / -2.88, +11.82
+90 um pitch, first repeater at the tap      -11.3..+12.4 / -6.9..+11.5       -19.5..+19.0 / -7.4..+15.0       -61.28 / -316.44, +12.12
+90 um pitch, trunks (this change)           -3.0..+10.3 / -4.4..+12.7        -14.0..+11.8 / -4.3..+16.3       -23.99 / -23.99, +14.90
+==========================================  ===============================  ===============================  ===========================
+
+- 60 um pitch with its repeaters spread along the wire from the tap: each branch hung its first wire segment on the tap net, and several branches on one high tap net slowed the half of the tree below it, so the mean of the core registers came 61 ps later (the register side's trim found 765.2 ps at SS where release 1.0 found 703.9 ps) and the step's hold repair stopped at -59.3 ps on ``u_handshake_reset_sync/first_stage`` SI.
+- 60 um pitch with the first repeater at the tap: the tree kept its mean (721.1 ps), but a branch of 60 um segments is mostly cells and still could not reach the mean from eight taps up: the west and east leaves ended 30 to 35 ps late at SS and 20 to 25 ps at FF.
+- 90 um pitch: every port leaf within 13 ps of the mean at CTS, but eleven parallel branches from two taps near the root; on the global routes the partitions' clock pins came about 17 ps later and ``scan_out[15]``'s repeater chain through the spine 38 ps slower, -61.5 ps.
+- 90 um pitch with trunks: 21 repeaters and 4 trunks where the 90 um trial had 42 repeaters; the one setup miss at the global route step is ``scan_out[7]`` (-24.0 ps, TNS equal to WNS).
+
+The estimate of the step agrees with the global routes to within 4 ps for every branch leaf of the 60 um trial (the project's tables at both steps, per leaf); the four raw-clock pulse registers moved 21 ps earlier at SS against the mean, because the core tree's mean rose by 30 ps on the global routes while their short raw-clock branch did not.
+The 64 ``reg_clk`` port registers stand 28 to 31 ps after the mean of ``reg_clk``'s registers in every build, release 1.0's too: the register side's delay chain (controller_clocks.tcl) delays them with the rest of the register side, and the mean also counts the raw ``reg_clk`` registers ahead of it. Sign-off's limit for them is 250 ps.
+
+The step's own lines for the built trial (log 4_1_cts.log)::
+
+    ogm port branch: clkbuf_leaf_0_core_clk_regs, 19 port registers, before slow +72.1 to +72.3, fast +48.3 to +48.5; tap 7, 4 repeaters over 326 um, after slow +1.5 to +1.8, fast +7.2 to +7.5
+    ogm port branch: clkbuf_leaf_100_core_clk_regs, 20 port registers, before slow +66.9 to +67.4, fast +48.4 to +49.0; tap 7, 4 repeaters over 331 um, after slow +0.6 to +1.1, fast +6.2 to +6.8
+    ogm port branch: clkbuf_leaf_101_core_clk_regs, 20 port registers, before slow +69.0 to +69.3, fast +50.2 to +50.5; tap 7 on its trunk, 0 repeaters over 79 um, after slow +2.7 to +3.0, fast +8.1 to +8.5
+    ogm port branch: clkbuf_leaf_1_core_clk_regs, 19 port registers, before slow +74.5 to +74.8, fast +49.8 to +50.1; tap 7 on its trunk, 0 repeaters over 87 um, after slow +8.7 to +9.0, fast +12.9 to +13.2
+    ogm port branch: clkbuf_leaf_60_core_clk_regs, 1 port registers, before slow -18.2 to -18.2, fast -14.9 to -14.9; tap 0, 1 repeaters over 5 um, after slow +3.4 to +3.4, fast -2.8 to -2.8
+    ogm port branch: clkbuf_leaf_85_core_clk_regs_split_1, 4 port registers, before slow +35.2 to +35.3, fast +24.4 to +24.6; tap 2, 2 repeaters over 40 um, after slow -1.7 to -1.6, fast -3.7 to -3.6
+    ogm port branches: 221 port registers on 31 leaves, 21 repeaters, 4 trunks, 15 leaves on a higher tap, 62 idle buffers removed
+    ogm register side: -3.2 ps slow and -0.4 ps fast before the core mean after the chain
+    ogm port arrival cts: clk slow, 157 port registers, mean 876.5 ps, from -3.0 to +10.3 ps, largest offset 10.3 ps
+    ogm port arrival cts: clk fast, 157 port registers, mean 501.1 ps, from -4.4 to +12.7 ps, largest offset 12.7 ps
+
+The 62 idle buffers are the delay chain ends and branch buffers that the port leaves no longer hang on.
+The trials make the clock tree step take 15 min 16 s where release 1.0's took 2 min 50 s (both at 8 threads on this machine).
+
+Shift-mode hold in the flow's repair
+====================================
+
+A session with both modes defined as scenes (``read_sdc -mode``, ``define_scene``; OpenROAD 26Q2) timed the shift constraints in the functional scenes and left the shift scenes without paths, and ``estimate_parasitics`` stopped on an assertion once scenes were added to a session that already held parasitics; so the flow keeps one set of constraints per session.
+flow/ogm/shift_hold.tcl writes the session's database and its wire estimate (SPEF from ``estimate_parasitics -spef_file``), lists the shift-mode misses below the step's hold margin (15 ps) in a session of its own on the shift constraints (flow/ogm/shift_hold_list.tcl), and puts BUFx2 hold buffers in front of each listed pin where the session's functional setup slack covers 30 ps a buffer and 10 ps more; a pin that needs more than four is left to the next repair and listed.
+The clock tree step and the global route step run it after their functional repairs, and the ECO's repair session runs the listing on its extraction.
+In the built trial (logs 4_1_cts.log and 5_1_grt.log)::
+
+    ogm shift hold list: slow, 8 register pins below 15.0 ps
+    ogm shift hold list: fast, 18 register pins below 15.0 ps
+    ogm shift hold list: worst shift hold -33.41 ps
+    ogm shift hold cts: 21 hold buffers on 16 pins, 2 pins left alone
+    ogm shift hold list: slow, 0 register pins below 15.0 ps
+    ogm shift hold list: fast, 83 register pins below 15.0 ps
+    ogm shift hold list: worst shift hold 3.54 ps
+    ogm shift hold grt: 36 hold buffers on 36 pins, 47 pins left alone
+
+The pins left alone at the global route step are the ``odom_word`` inputs, which need one hold buffer each for the 15 ps margin and have 10 to 18 ps of functional setup; their shift hold is above zero (worst 3.54 ps over all pins).
