@@ -116,22 +116,16 @@ top-final: slice-final-views
 	fi
 
 # ECO on the routed top
-# flow/ogm_eco/port_clock_eco.tcl moves the clock leaves of the port
-# registers on the routed top, with arrivals from extraction (see its
-# header), and writes a globally routed database, on which the flow's own
-# detailed route runs in the flow variant eco. A second pass starts from that
-# route's extraction and is routed in detail the same way. A third pass
-# lists the shift-mode hold misses (flow/ogm_eco/shift_hold.tcl), then puts
-# hold buffers on them and moves the repeaters of detoured chains from the
-# partitions to the output ports (flow/ogm_eco/boundary_eco.tcl), and the
-# flow routes it in detail. A fourth pass repairs setup and hold against the
-# partition views with OCV and writes its changes down
-# (flow/ogm_eco/input_setup.tcl); a second session makes them on the routed
-# database (flow/ogm_eco/input_setup_apply.tcl), and the flow routes it in
-# detail. A fifth pass lists hold at the port registers' inputs in both
-# modes again and brings their clock leaves earlier
-# (flow/ogm_eco/port_hold_eco.tcl), and the flow's detailed route, fill,
-# final report and GDS finish it.
+# One pass of the last repairs on the routed layout's extraction: the first
+# session (flow/ogm_eco/repair.tcl) lists the shift-mode hold misses, repairs
+# functional setup and hold with the resizer and buffers the shift-mode
+# misses where functional setup leaves room, and writes its changes down; the
+# second (flow/ogm_eco/repair_apply.tcl) makes them on the routed database
+# and routes the changed nets globally; the flow's detailed route, fill,
+# final report and GDS finish it. The port registers' clock and shift-mode
+# hold, which release 1.0 set in four more passes here, are the clock tree
+# step's and the flow's repairs' (flow/ogm/port_leaves.tcl,
+# flow/ogm/shift_hold.tcl).
 
 TOP_ECO_RESULTS = build/ogm/results/asap7/ogm/eco
 TOP_ECO_INPUTS = $(TOP_INPUTS) flow/ogm_eco
@@ -143,32 +137,10 @@ top-eco: top-final
 	else \
 	  rm -rf build/ogm/results/asap7/ogm/eco build/ogm/logs/asap7/ogm/eco \
 	    build/ogm/reports/asap7/ogm/eco build/ogm/objects/asap7/ogm/eco && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb ECO_PASS=1 run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_clock_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass1 && \
-	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass1.log && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb ECO_PASS=2 run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_clock_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass2 && \
-	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass2.log && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
-	    OGM_SHIFT_SDC_FILE=$(CURDIR)/flow/sdc/ogm_shift.sdc \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/shift_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3_shift && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/boundary_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass3 && \
-	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass3.log && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4 && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/input_setup_apply.tcl RUN_LOG_NAME_STEM=5_0_eco_pass4_apply && \
-	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp build/ogm/logs/asap7/ogm/eco/5_2_route.log build/ogm/logs/asap7/ogm/eco/5_2_route_pass4.log && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb ECO_ROUND=pass5 run \
-	    OGM_SHIFT_SDC_FILE=$(CURDIR)/flow/sdc/ogm_shift.sdc \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/shift_hold.tcl RUN_LOG_NAME_STEM=5_0_eco_pass5_shift && \
-	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_ECO_RESULTS)/5_route.odb run \
-	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/port_hold_eco.tcl RUN_LOG_NAME_STEM=5_0_eco_pass5 && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/repair.tcl RUN_LOG_NAME_STEM=5_0_eco_repair && \
+	  $(TOP_ECO_FLOW) ECO_INPUT=$(CURDIR)/$(TOP_RESULTS)/6_final.odb run \
+	    RUN_SCRIPT=$(CURDIR)/flow/ogm_eco/repair_apply.tcl RUN_LOG_NAME_STEM=5_0_eco_apply && \
 	  $(TOP_ECO_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	  $(UNCHANGED) record $(STAMPS)/top-eco $(TOP_ECO_INPUTS); \
@@ -203,7 +175,7 @@ signoff-slice:
 signoff-top:
 	signoff run signoff/ogm.toml --out build/signoff/ogm
 
-# layout pictures, committed under doc/pictures
+# layout pictures and the top's clock tree, committed under doc/pictures
 
 LAYER_PROPERTIES = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
@@ -212,6 +184,10 @@ pictures: top-eco
 	  -rd image=doc/pictures/ogm_slice_route.png -r flow/ogm_slice/picture.py
 	klayout -zz -rd gds=$(TOP_ECO_RESULTS)/6_final.gds -rd layer_properties=$(LAYER_PROPERTIES) \
 	  -rd image=doc/pictures/ogm_route.png -r flow/ogm_slice/picture.py
+	CLOCK_DUMP_DB=$(TOP_ECO_RESULTS)/6_final.odb CLOCK_DUMP_OUT=build/ogm_clock_tree.tsv \
+	  openroad -no_init -exit scripts/clock_picture/clock_dump.tcl
+	klayout -zz -rd table=build/ogm_clock_tree.tsv -rd image=doc/pictures/ogm_clock_tree.png \
+	  -r scripts/clock_picture/clock_picture.py
 
 # constraints before routing
 

@@ -1,6 +1,6 @@
-# ECO pass 4, second session: the changes that input_setup.tcl wrote down
-# are made on the routed database of pass 3, the changed nets lose their
-# wires, and the design is routed globally, as in pass 3.
+# ECO after routing, second session: the changes that repair.tcl wrote down
+# are made on the routed database, every signal net loses its wires, and
+# the design is routed globally; the flow's detailed route follows.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set channel [open $::env(RESULTS_DIR)/eco_pass4_changes.tsv]
+set channel [open $::env(RESULTS_DIR)/eco_changes.tsv]
 set rows [split [string trim [read $channel]] \n]
 close $channel
 proc master_of { name } {
@@ -87,9 +87,14 @@ foreach row $rows {
     incr pins
   }
 }
-puts "ogm input eco: $cells new cells, $masters cells changed or moved, $pins pins connected anew, [dict size $nets] nets to route again"
+puts "ogm eco: $cells new cells, $masters cells changed or moved, $pins pins connected anew, [dict size $nets] nets to route again"
 remove_fillers
-eco_global_route pass4 [dict values $nets]
+# Every signal wire comes off and the flow's detailed route lays them all
+# again. With the wires of unchanged nets kept, the detailed route of the
+# first one-pass ECO stopped on an SI pin of u_xform, a load of a buffer that
+# the resizer had changed, with no access point (DRT-1231), though its pin
+# access step had found one for every pin.
+eco_global_route repair
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1

@@ -1,21 +1,24 @@
-# ECO pass 4, first session: setup and hold against the extracted routes
+# ECO after routing, first session: the last repairs on the extraction
 #
 # The flow repairs on the partition views with OCV (ogm_slice_CORNER_ocv.lib,
-# see flow/ogm_slice_views/views.tcl) from its wire estimates. This session
-# times the routed database from its extraction on the same views and lets
-# the resizer repair setup, then hold, on what routing left. It writes its
-# changes down, and input_setup_apply.tcl makes them on the routed database
-# of pass 3 in a session of its own, where only the nets on new or changed
-# cells lose their wires, as in pass 3.
+# see flow/ogm_slice_views/views.tcl) from its wire estimates, in both modes
+# (flow/ogm/shift_hold.tcl). This session extracts the routed database, lists
+# the shift-mode hold misses on that extraction in a session of its own
+# (flow/ogm/shift_hold_list.tcl), lets the resizer repair functional setup,
+# then functional hold, and puts hold buffers in front of the listed shift
+# pins where functional setup leaves room. It writes its changes down, and
+# repair_apply.tcl makes them on the routed database in a session of its
+# own, where only the nets on new or changed cells lose their wires.
 #
-# Input: ECO_INPUT (the routed database of pass 3). Output:
-# eco_pass4_changes.tsv in RESULTS_DIR.
+# Input: ECO_INPUT (the routed database). Output: eco_changes.tsv in
+# RESULTS_DIR.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] eco_common.tcl]
+source $::env(OGM_FLOW_DIR)/shift_hold.tcl
 set ::clock_tree_built 1
 source $::env(OGM_SDC_FILE)
 
@@ -32,9 +35,11 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
   }
 }
 pin_access {*}$arguments
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_pass4.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
-eco_extract pass4
+set spef [eco_extract repair]
+# shift mode, on the same extraction
+set shift_list [shift_hold_list eco $::env(ECO_INPUT) $spef 5.0]
 
 set block [ord::get_db_block]
 set before {}
@@ -55,6 +60,10 @@ report_checks -path_delay max -group_path_count 10 -format end
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -verbose
+report_worst_slack -max
+report_worst_slack -min
+set shift_buffers [shift_hold_buffers eco $shift_list]
+report_worst_slack -max
 
 set moved {}
 set resized 0
@@ -69,7 +78,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "ogm input eco: $added new cells, $resized resized"
+puts "ogm eco: $added new cells, $resized resized"
 eco_legalize $moved
 
 set changed {}
@@ -88,14 +97,14 @@ foreach name [dict keys $signal_cells] {
     utl::error FLW 995 "the resizer removed $name, whose nets this pass does not route again"
   }
 }
-puts "ogm input eco: [dict size $changed] nets to route again"
+puts "ogm eco: [dict size $changed] nets to route again"
 # The routes of this session left guides that the detailed router could not
 # follow on about 3,000 nets that no change touched, even when a fresh
 # session routed them again. So this session only writes its changes down:
 # every new cell with its master and place, every changed master, and the
-# net of every pin on a changed net; input_setup_apply.tcl makes them on the
+# net of every pin on a changed net; repair_apply.tcl makes them on the
 # untouched routed database.
-set channel [open $::env(RESULTS_DIR)/eco_pass4_changes.tsv w]
+set channel [open $::env(RESULTS_DIR)/eco_changes.tsv w]
 foreach inst $moved {
   set name [$inst getName]
   lassign [$inst getLocation] x y
@@ -112,4 +121,4 @@ dict for {name net} $changed {
   }
 }
 close $channel
-puts "ogm input eco: changes in $::env(RESULTS_DIR)/eco_pass4_changes.tsv"
+puts "ogm eco: changes in $::env(RESULTS_DIR)/eco_changes.tsv"
