@@ -236,6 +236,15 @@ clock pin slew at TT, top                27.2 ps                 60 ps    same
 clock pin slew at TT, partition          35.7 ps                 60 ps    same
 =======================================  ======================  =======  ==========================
 
+Top clock tree after release 1.0
+--------------------------------
+
+The figures above are release 1.0's. Its clock tree step lifted every port register's leaf one buffer, and its ECO after routing moved 11 of them with 20 delay buffers and widened the 140 um wire to the east leaves.
+The flow since commit 49866d4 builds a branch for each port register's leaf in the clock tree step instead (doc/plan.rst, "Clock trees"; runs/top_clock_tree.rst): in the working build of runs/top_clock_tree.rst it has two trunks along the spine from taps beside the root, one to each edge, four trunks and 21 BUFx12 repeaters in all, and the leaves of the other port registers on taps higher up their own paths.
+The project's table of each port register's arrival (flow/ogm/port_arrival.tcl) is written by the clock tree step, the global route step and the final report of every build, into build/ogm/reports/asap7/ogm/VARIANT/port_arrival_STAGE.tsv.
+The tree's picture, from the working build's ECO layout, is doc/pictures/ogm_clock_tree.png (``make pictures``): partitions grey, tree nets blue, branch nets and repeaters red, leaf buffers green, port registers black.
+That flow has no release yet, and its working build misses sign-off's slack check (README, runs/top_clock_tree.rst), so the hand-off views and every other figure in these notes remain release 1.0's.
+
 Resets
 ======
 

@@ -40,6 +40,9 @@ ogm            6b86da5    ECO, GDS        +8.9     0         -22.6   0         9
 ogm            b729fb3    ECO, GDS        +6.4     0         +4.8    0         9,334   2,342 (top own)  top_closure.rst
 ogm_slice      1064440    routed, GDS     +41.5    0         +17.8   0         0       3,960            release_1_0.rst
 ogm            1064440    ECO, GDS        +6.4     0         +4.8    0         9,334   2,342 (top own)  release_1_0.rst
+ogm            (h)        global route    -24.0    -24.0     +14.9   --        --      --               top_clock_tree.rst
+ogm            (h)        routed, GDS     -20.0    -20.0     +6.4    0         --      --               top_clock_tree.rst
+ogm            52425a0    ECO, GDS        -19.9    -59.3     -7.3    0         --      --               top_clock_tree.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -53,3 +56,4 @@ The d3fb12d rows are ``make signoff`` from a clean checkout (a fresh clone and b
 The 6b86da5 rows are ``make signoff`` from a clean checkout of that commit; every database equals the working build's of 4922c64.
 b729fb3 adds the fifth ECO pass (the east port registers' clock) to the working build's four-pass route; its DRC markers all lie on the partitions' SRAMs, so the top is SIGNOFF OPEN on the 'tool:' row alone. It was not built from a clean checkout.
 The 1064440 rows are release 1.0, ``make signoff`` from a clean checkout on a machine set up anew; its top is the five-pass ECO layout, with the same sign-off figures as b729fb3's working build.
+(h) is the working build of the flow of 49866d4 (the port registers' branches in the clock tree step and shift-mode hold in the flow's repair), built through global route as trial "90 um pitch, trunks" of runs/top_clock_tree.rst and routed by the flow; its global route and routed rows are the flow's own figures (its final report for the routed row). The 52425a0 row is that layout after the one-pass ECO, with sign-off's slack check alone (``signoff run --only slack,clocks``); its hold figure is shift mode at FF, where functional hold passes at every corner; DRC, power and IR were not run on it.

@@ -72,3 +72,98 @@ In the built trial (logs 4_1_cts.log and 5_1_grt.log)::
     ogm shift hold grt: 36 hold buffers on 36 pins, 47 pins left alone
 
 The pins left alone at the global route step are the ``odom_word`` inputs, which need one hold buffer each for the 15 ps margin and have 10 to 18 ps of functional setup; their shift hold is above zero (worst 3.54 ps over all pins).
+
+ECO after routing in one pass
+=============================
+
+``make top-eco`` now runs one pass (Makefile, flow/ogm_eco/repair.tcl and repair_apply.tcl): extraction of the routed top, the shift-mode listing on it, the resizer's setup and hold repair on the functional constraints, hold buffers for the listed shift-mode pins where functional setup allows, then the changes made on the routed database and the flow's detailed route, fill, final report and GDS.
+The scripts of release 1.0's other passes (port_clock_eco.tcl, port_hold_eco.tcl, boundary_eco.tcl and the ECO's shift_hold.tcl) are gone from the flow; release 1.0's tag keeps them.
+
+On the working build's routed top (flow log 6_report.log: setup -20.0 ps at one endpoint, ``scan_out[7]``, hold +6.4 ps) the pass's repair session found (log 5_0_eco_repair.log)::
+
+    ogm shift hold list: slow, 0 register pins below 5.0 ps
+    ogm shift hold list: fast, 26 register pins below 5.0 ps
+    ogm shift hold list: worst shift hold -1.67 ps
+    worst slack max -20.69                                   (extraction, before repair)
+    [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0033] No hold violations found.
+    worst slack max -13.79
+    ogm shift hold eco: 26 hold buffers on 26 pins, 0 pins left alone
+    ogm eco: 26 new cells, 2 resized
+    ogm eco: 56 nets to route again
+
+The 26 pins are ``odom_word`` and ``stereo_beat`` inputs, which need one BUFx2 each at FF in shift mode: the global route step had left 47 such pins alone, because its estimate gave them 10 to 18 ps of functional setup where the extraction gives 49 to 58 ps.
+``scan_out[7]`` stays short: its path runs from ``u_slice3``'s clock pin (453.2 ps at SS on the flow's extraction, where the inner partitions' pins come at 510 to 515 ps) through 560.3 ps inside the partition to its ``scan_out[1]`` and then seven BUFx12f repeaters along the spine and the central channel to the port, 356 ps, against a required time of 1,350.5 ps; the resizer gained 6.9 ps by a larger port buffer.
+
+With the wires of the unchanged nets kept, as release 1.0's fourth pass did, the flow's detailed route stopped in its first iteration::
+
+    [ERROR DRT-1231] Pin u_xform/warp_origin_y\[11\]$_DFFE_PP_/SI does not have access point
+
+though its pin access step had reported no pin without one (``#stdCellPinNoAp = 0``); the pin (at x 582 um) is a far load of ``u_distrib/place4740`` (at x 211 um), which the resizer had moved to SLVT, so the changed net runs 370 um to it.
+A second try took off, with the 56 changed nets, every other signal net of each cell on them (446 nets in all) and kept the rest: the detailed route stopped on the same pin with the same message.
+repair_apply.tcl therefore takes every signal wire off and the flow's detailed route lays them all again, as release 1.0's first two passes did; that route ended with 0 violations.
+
+Result on the working build
+===========================
+
+The pass with every wire laid again (log 6_report.log of the ``eco`` variant, the flow's own figures): setup -37.25 ps (TNS -102.67 ps), hold -14.24 ps (TNS -474.12 ps), against -20.0 ps and +6.4 ps before the pass.
+Laying every wire again undoes part of what the repair measured on the first route, as it did in release 1.0's history (runs/top_closure.rst), so the pass missed its aim: it is not yet the one pass of residual repair that the issue asks for.
+
+Sign-off's slack and clock checks on it (``signoff run signoff/ogm.toml --only slack,clocks``, build/signoff/ogm_wb)::
+
+    FAIL  slack        27 of 30 items passed, 129 s
+            fail setup/func/SS: -0.019879 ns (at least 0), u_xform/warp_cos[4]$_DFFE_PP_/QN to u_slice4/warp_cos[4]; 7 of 5794 endpoints miss, by 0.05926 ns in all
+            fail output_setup/func/SS: -0.015774 ns (at least 0), u_slice3/scan_out[1] to scan_out[7]; 1 of 69 endpoints miss, by 0.01577 ns in all
+            fail hold/shift/FF: -0.007261 ns (at least 0), odom_data[41] to odom_word[41]$_DFF_P_/D; 36 of 5807 endpoints miss, by 0.131 ns in all
+    PASS  clocks       13 of 13 items passed, 204 s
+    figures: ... hold_slack_func_FF_ns=0.004019 ... port_skew_ns=0.032315 ... clock_slew_ps=27.194
+
+Functional hold passes at every corner (+4.0 ps at FF); sign-off's port skew is 32.3 ps (release 1.0: 34.0 ps at SS).
+DRC, LVS, power, IR, flat timing and the project's own checks were not run on this layout, and nothing of it was built from a clean checkout.
+
+Port register arrival at each step
+----------------------------------
+
+``clk`` port registers, ps from the mean of ``clk``'s registers, the project's table:
+
+=========================  =========================  =========================  ==========================
+layout                     clock tree step            global route step          final extraction
+                           SS / FF                    SS / FF                    SS / FF
+=========================  =========================  =========================  ==========================
+release 1.0 (``r10``)      -72.0..+76.9 / -44.5..+54.6  -71.7..+74.5 / -43.8..+61.2  not made (b)
+working build, flow        -3.0..+10.3 / -4.4..+12.7  -14.0..+11.8 / -4.3..+16.3  -5.4..+32.2 / -9.9..+32.4
+working build, after ECO   --                         --                         +3.4..+26.2 / -1.1..+30.4
+=========================  =========================  =========================  ==========================
+
+(b) release 1.0's rebuild (``r10``) had reached its fourth ECO pass when this record was written and was not finished; its sign-off port skew is 34.0 / 24.6 / 20.4 ps at SS / TT / FF (runs/release_1_0.rst).
+
+On the routed layouts the port leaves of the trunks come later than the global routes said: the west leaves (``clkbuf_leaf_0``, ``clkbuf_leaf_1``) by 17 and 15 ps at SS and FF on the flow's route, the east ones by 5 to 18 ps, and after the ECO's second route all trunk leaves stand 22 to 26 ps after the mean at SS and 27 to 30 ps at FF, late at both corners alike. The cause is not yet found (the trunk wires' routed layers and detours were not measured); that FF offset leaves the ``odom_word`` inputs 7.3 ps short of shift-mode hold.
+
+ECO size and time
+-----------------
+
+==================================  ======================================  ==========================================
+                                    release 1.0 (five passes)               working build (one pass)
+==================================  ======================================  ==========================================
+port register leaves                passes 1 and 2: 11 leaves, 20 delay     none (clock tree step)
+                                    buffers, 6 hung earlier
+shift-mode hold                     pass 3: 25 hold buffers on 18 pins,     26 hold buffers on 26 pins
+                                    43 nets
+repair on the extraction            pass 4: 1 cell added, 3 resized,        2 resized
+                                    8 nets
+east port registers' clock          pass 5: 1 delay buffer out, 4 leaf      none
+                                    masters, a wide rule on one net
+nets routed again                   each pass's changed nets (passes 3 to   every signal net
+                                    5), every net (passes 1 and 2)
+time at 8 threads                   1 h 58 min (release build)              repair 8 min, changes and routing to GDS
+                                                                            36 min (working build)
+==================================  ======================================  ==========================================
+
+Open, for the next runs
+-----------------------
+
+- The ECO's detailed route with the unchanged wires kept (DRT-1231 above, twice): routing every wire again costs 17 ps of setup and 21 ps of hold here. Taking off the wires in a window around each pin of the changed nets, so that the router can place an access point where kept wires may block it, is the next try; the cause is not shown.
+- ``scan_out[7]`` (-15.8 ps at sign-off) and the ``warp_cos`` inputs of ``u_slice4`` (-19.9 ps): both cross between the partitions and the top, whose clock pins and registers the new tree moved by some picoseconds; not yet analysed further.
+- The trunk leaves' routed lateness (above), and with it shift-mode hold at ``odom_word`` (-7.3 ps at FF).
+- Release 1.1 (a clean build, two clean builds compared, ``--release`` at each level) is not made.

@@ -7,11 +7,14 @@ It is built in ASAP7 for 1.0 GHz as eight identical slice partitions (`ogm_slice
 
 ![routed top](doc/pictures/ogm_route.png)
 
-This is release 1.0, commit 1064440 (tag `release-1.0`), and the design is **not signed off**.
+Release 1.0 is commit 1064440 (tag `release-1.0`); the design is **not signed off**.
 `make signoff` from a clean checkout of that commit (runs/release_1_0.rst) gives SIGNOFF PASS for the partition and SIGNOFF OPEN for the top, with only the top's DRC 'tool:' row open; every project check that it runs passes, and it ends with `make handoff` (`signoff: every step passed`).
 Setup and hold are met at every corner and mode against the partition views with OCV, and flat timing of both levels passes in all four corner and mode sessions.
-The figures below are from that run (the release build). Later commits add the partition's own bench (tests/ogm_slice_tb.sv, which counts neither at a release nor in gate simulation) and records, and change no RTL, flow script or constraint.
+The figures below are from that run (the release build). Release 1.0 is rebuilt from its tag: check out `release-1.0` and run `make signoff` there.
 The partition's picture is doc/pictures/ogm_slice_route.png; hand-off and integration notes are in doc/integration.rst.
+
+Since release 1.0, main moves the top's systematic ECO fixes into the stages that cause them (issue 19, toward release 1.1, which is not made yet): the clock tree step designs the port registers' branches, the clock tree and global route steps repair shift-mode hold, and the ECO after routing is one pass of residual repair (runs/top_clock_tree.rst). The partition, the RTL and the constraints are unchanged.
+That flow has been run once, as a working build on this machine and not from a clean checkout; its results, and what it still misses, are in runs/top_clock_tree.rst. The figures of the table below remain release 1.0's.
 
 ## Targets and results
 
@@ -39,7 +42,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) and its review recor
 
 Open:
 - The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
-- The ECO after routing has five passes (1 h 58 min in the release build); the first two still move 11 port register leaves, which the clock tree step should place instead (runs/top_closure.rst).
+- Release 1.1 (issue 19): the flow of main, with the port registers' branches in the clock tree step and a one-pass ECO, has not yet been built from a clean checkout, nor compared between two clean builds. Its one working build (runs/top_clock_tree.rst) fails sign-off's slack check after the ECO: setup -19.9 ps (``warp_cos`` into ``u_slice4``), -15.8 ps at ``scan_out[7]``, and shift-mode hold -7.3 ps at FF at the ``odom_word`` inputs, where release 1.0 passes; its clock check passes (port skew 32.3 ps). The ECO lays every wire again, because its detailed route with the unchanged wires kept stops on a pin without an access point, and that second route costs timing.
 - Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
@@ -61,6 +64,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks that need no routed layout, each also on its bad input.
 
-`make signoff` rebuilds both levels to GDS, runs the top's five-pass ECO (`make top-eco`, about 2 h), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`. In the release build it took 6 h 0 min on eight threads (3 h 51 min to the end of sign-off), and it runs outside CI.
+`make signoff` rebuilds both levels to GDS, runs the top's ECO after routing (`make top-eco`; five passes and about 2 h at release 1.0, one pass on main), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`. For release 1.0 it took 6 h 0 min on eight threads (3 h 51 min to the end of sign-off), and it runs outside CI.
 Other targets: `make slice-final`, `make slice-final-views`, `make top-final`, `make top-eco`, `make handoff`, `make drc-sram`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
