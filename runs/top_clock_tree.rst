@@ -127,14 +127,14 @@ Port register arrival at each step
 
 ``clk`` port registers, ps from the mean of ``clk``'s registers, the project's table:
 
-=========================  =========================  =========================  ==========================
-layout                     clock tree step            global route step          final extraction
-                           SS / FF                    SS / FF                    SS / FF
-=========================  =========================  =========================  ==========================
-release 1.0 (``r10``)      -72.0..+76.9 / -44.5..+54.6  -71.7..+74.5 / -43.8..+61.2  not made (b)
-working build, flow        -3.0..+10.3 / -4.4..+12.7  -14.0..+11.8 / -4.3..+16.3  -5.4..+32.2 / -9.9..+32.4
-working build, after ECO   --                         --                         +3.4..+26.2 / -1.1..+30.4
-=========================  =========================  =========================  ==========================
+========================  ===========================  ===========================  =========================
+layout                    clock tree step              global route step            final extraction
+                          SS / FF                      SS / FF                      SS / FF
+========================  ===========================  ===========================  =========================
+release 1.0 (``r10``)     -72.0..+76.9 / -44.5..+54.6  -71.7..+74.5 / -43.8..+61.2  not made (b)
+working build, flow       -3.0..+10.3 / -4.4..+12.7    -14.0..+11.8 / -4.3..+16.3   -5.4..+32.2 / -9.9..+32.4
+working build, after ECO  --                           --                           +3.4..+26.2 / -1.1..+30.4
+========================  ===========================  ===========================  =========================
 
 (b) release 1.0's rebuild (``r10``) had reached its fourth ECO pass when this record was written and was not finished; its sign-off port skew is 34.0 / 24.6 / 20.4 ps at SS / TT / FF (runs/release_1_0.rst).
 
