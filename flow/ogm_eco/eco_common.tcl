@@ -26,12 +26,16 @@ proc eco_legalize { moved } {
   }
 }
 
-# the wires of the given nets (every signal net by default) off, then the
-# whole design routed globally; the detailed route keeps the wires left
-proc eco_global_route { label { nets {} } } {
-  if { [llength $nets] == 0 } {
-    set nets [[ord::get_db_block] getNets]
-  }
+# The routed database keeps the global router's guides. The changes are made
+# between eco_route_start and eco_route_end: the router follows them and
+# routes again only the nets whose pins changed, whose wires come off here;
+# every other net keeps its wires and its guides for the detailed route.
+proc eco_route_start {} {
+  remove_fillers
+  global_route -start_incremental
+}
+
+proc eco_route_end { label nets } {
   foreach net $nets {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
@@ -44,5 +48,5 @@ proc eco_global_route { label { nets {} } } {
     }
   }
   pin_access {*}$arguments
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
 }

@@ -1,6 +1,8 @@
 # ECO after routing, second session: the changes that repair.tcl wrote down
-# are made on the routed database, every signal net loses its wires, and
-# the design is routed globally; the flow's detailed route follows.
+# are made on the routed database inside an incremental global route, the
+# nets that they touch lose their wires and are routed again globally, and
+# every other net keeps its wires and guides; the flow's detailed route
+# follows.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
@@ -21,6 +23,7 @@ proc master_of { name } {
   return $master
 }
 # cells and nets first, then the pins
+eco_route_start
 set nets {}
 set cells 0
 set masters 0
@@ -88,13 +91,12 @@ foreach row $rows {
   }
 }
 puts "ogm eco: $cells new cells, $masters cells changed or moved, $pins pins connected anew, [dict size $nets] nets to route again"
-remove_fillers
-# Every signal wire comes off and the flow's detailed route lays them all
-# again. With the wires of unchanged nets kept, the detailed route of the
-# first one-pass ECO stopped on an SI pin of u_xform, a load of a buffer that
-# the resizer had changed, with no access point (DRT-1231), though its pin
-# access step had found one for every pin.
-eco_global_route repair
+# The first one-pass ECO routed every net globally again with the unchanged
+# wires kept, and its detailed route stopped on an SI pin of u_xform, a load
+# of a buffer that the resizer had changed, with no access point (DRT-1231);
+# the second laid every wire again, and the flow's final report then gave
+# -37.3 ps of setup where the repair session had left -13.8 ps.
+eco_route_end repair [dict values $nets]
 check_placement
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 set ::clock_tree_built 1
