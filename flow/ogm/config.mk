@@ -82,6 +82,12 @@ export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # global route
+# Resistance-aware layer assignment puts the timing-critical nets on the
+# upper, less resistive layers. Without it the chain from u_slice3's
+# scan_out[1] to scan_out[7] ran 500 um on M2 to M4 and the global route
+# step ended at -24.0 ps of setup; with it, from the same clock tree
+# database, at +10.2 ps (runs/top_clock_tree.rst).
+export ENABLE_RESISTANCE_AWARE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(OGM_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(OGM_FLOW_DIR)/post_global_route.tcl
 

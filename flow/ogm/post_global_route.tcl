@@ -9,7 +9,12 @@ report_worst_slack -min
 global_route -start_incremental
 shift_hold_repair grt global_routing $::env(HOLD_SLACK_MARGIN)
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
+# with the layer assignment of the flow's own global route (ENABLE_RESISTANCE_AWARE)
+set resistance {}
+if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+  set resistance -resistance_aware
+}
+global_route -end_incremental {*}$resistance -congestion_report_file $::env(REPORTS_DIR)/congestion_post_shift_hold.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 global_connect

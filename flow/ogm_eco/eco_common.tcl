@@ -48,5 +48,99 @@ proc eco_route_end { label nets } {
     }
   }
   pin_access {*}$arguments
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+  # The flow's global route assigns layers by resistance (flow/ogm/config.mk);
+  # without it here, the ECO's first try on such a layout laid a changed net
+  # of 137 um on M6 on 110 um of M2 instead.
+  set resistance {}
+  if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+    set resistance -resistance_aware
+  }
+  global_route -end_incremental {*}$resistance -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+}
+
+proc eco_master { name } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master == "NULL" } {
+    utl::error FLW 996 "no master $name"
+  }
+  return $master
+}
+
+# The changes that repair.tcl wrote down (eco_changes.tsv): every new cell
+# with its master and place, every changed master, and the net of every pin
+# on a changed net. Returns the changed nets by name.
+proc eco_make_changes { path } {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set rows [split [string trim [read $channel]] \n]
+  close $channel
+  # cells and nets first, then the pins
+  set nets {}
+  set cells 0
+  set masters 0
+  foreach row $rows {
+    set fields [split $row \t]
+    switch [lindex $fields 0] {
+      cell {
+        lassign $fields kind name master x y orient
+        set inst [odb::dbInst_create $block [eco_master $master] $name]
+        if { $inst == "NULL" } {
+          utl::error FLW 997 "cannot make the cell $name"
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr cells
+      }
+      master {
+        lassign $fields kind name master x y orient
+        set inst [$block findInst $name]
+        if { $inst == "NULL" } {
+          utl::error FLW 997 "no cell $name to change"
+        }
+        if { [[$inst getMaster] getName] ne $master } {
+          $inst swapMaster [eco_master $master]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr masters
+      }
+      net {
+        set name [lindex $fields 1]
+        set net [$block findNet $name]
+        if { $net == "NULL" } {
+          set net [odb::dbNet_create $block $name]
+        }
+        dict set nets $name $net
+      }
+      pin {}
+      default {
+        utl::error FLW 998 "cannot read the change $row"
+      }
+    }
+  }
+  set pins 0
+  foreach row $rows {
+    set fields [split $row \t]
+    if { [lindex $fields 0] ne "pin" } {
+      continue
+    }
+    lassign $fields kind inst_name mterm net_name
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      utl::error FLW 997 "no cell $inst_name for its pin $mterm"
+    }
+    set iterm [$inst findITerm $mterm]
+    set net [dict get $nets $net_name]
+    if { [$iterm getNet] != $net } {
+      if { [$iterm getNet] != "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $net
+      incr pins
+    }
+  }
+  puts "ogm eco: $cells new cells, $masters cells changed or moved, $pins pins connected anew, [dict size $nets] nets to route again"
+  return $nets
 }

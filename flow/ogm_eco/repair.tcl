@@ -8,7 +8,7 @@
 # then functional hold, and puts hold buffers in front of the listed shift
 # pins where functional setup leaves room. It writes its changes down, and
 # repair_apply.tcl makes them on the routed database in a session of its
-# own, where only the nets on new or changed cells lose their wires.
+# own, where the nets on new or changed cells are routed globally again.
 #
 # Input: ECO_INPUT (the routed database). Output: eco_changes.tsv in
 # RESULTS_DIR.
@@ -39,7 +39,9 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$
 estimate_parasitics -global_routing
 set spef [eco_extract repair]
 # shift mode, on the same extraction
-set shift_list [shift_hold_list eco $::env(ECO_INPUT) $spef 5.0]
+# The margins stand above sign-off's: on one routed top, sign-off timed a
+# shift-mode input hold 2.9 ps that this session had left above 5 ps.
+set shift_list [shift_hold_list eco $::env(ECO_INPUT) $spef 10.0]
 
 set block [ord::get_db_block]
 set before {}
@@ -58,8 +60,12 @@ report_tns -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 10 -format end
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0 -verbose
+# The detailed route after this pass lays every net again and moved the
+# worst setup by 6 to 15 ps from this session's figure on three working
+# builds (runs/top_clock_tree.rst), so setup aims at 25 ps; the resizer
+# stopped at +10.9 ps on the last of them.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 5 -verbose
 report_worst_slack -max
 report_worst_slack -min
 set shift_buffers [shift_hold_buffers eco $shift_list]
