@@ -43,6 +43,10 @@ ogm            1064440    ECO, GDS        +6.4     0         +4.8    0         9
 ogm            (h)        global route    -24.0    -24.0     +14.9   --        --      --               top_clock_tree.rst
 ogm            (h)        routed, GDS     -20.0    -20.0     +6.4    0         --      --               top_clock_tree.rst
 ogm            52425a0    ECO, GDS        -19.9    -59.3     -7.3    0         --      --               top_clock_tree.rst
+ogm            2d22142    ECO, GDS        -6.1     -6.1      +2.9    0         --      --               top_clock_tree.rst
+ogm            (i)        global route    +10.2    0         +15.0   0         --      --               top_clock_tree.rst
+ogm            (i)        routed, GDS     -18.1    -86.8     +1.4    0         --      --               top_clock_tree.rst
+ogm            47ef9cf    ECO, GDS        -0.8     -0.8      +8.0    0         --      --               top_clock_tree.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -57,3 +61,5 @@ The 6b86da5 rows are ``make signoff`` from a clean checkout of that commit; ever
 b729fb3 adds the fifth ECO pass (the east port registers' clock) to the working build's four-pass route; its DRC markers all lie on the partitions' SRAMs, so the top is SIGNOFF OPEN on the 'tool:' row alone. It was not built from a clean checkout.
 The 1064440 rows are release 1.0, ``make signoff`` from a clean checkout on a machine set up anew; its top is the five-pass ECO layout, with the same sign-off figures as b729fb3's working build.
 (h) is the working build of the flow of 49866d4 (the port registers' branches in the clock tree step and shift-mode hold in the flow's repair), built through global route as trial "90 um pitch, trunks" of runs/top_clock_tree.rst and routed by the flow; its global route and routed rows are the flow's own figures (its final report for the routed row). The 52425a0 row is that layout after the one-pass ECO, with sign-off's slack check alone (``signoff run --only slack,clocks``); its hold figure is shift mode at FF, where functional hold passes at every corner; DRC, power and IR were not run on it.
+The 2d22142 row is the first round's repair (``eco``'s changes) routed again along the kept guides (variant ``eco_inc``), with sign-off's slack check alone; its setup figure is ``scan_out[7]`` and its hold figure shift mode at FF.
+(i) is the second round's working build ``rtrial``: the clock tree database of (h) routed with resistance-aware layer assignment (the setting of 47ef9cf), the flow's own figures. The 47ef9cf row is that layout after the one-pass ECO of 47ef9cf (variant ``rtrial_eco4``), with sign-off's slack check alone (``--only slack,clocks``); DRC, power and IR are in runs/top_clock_tree.rst where they were run.

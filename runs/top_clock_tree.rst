@@ -143,27 +143,90 @@ On the routed layouts the port leaves of the trunks come later than the global r
 ECO size and time
 -----------------
 
-==================================  ======================================  ==========================================
-                                    release 1.0 (five passes)               working build (one pass)
-==================================  ======================================  ==========================================
-port register leaves                passes 1 and 2: 11 leaves, 20 delay     none (clock tree step)
+==================================  ======================================  ==========================================  ==========================================
+                                    release 1.0 (five passes)               first round (``eco``, one pass)             second round (``rtrial_eco4``, one pass)
+==================================  ======================================  ==========================================  ==========================================
+port register leaves                passes 1 and 2: 11 leaves, 20 delay     none (clock tree step)                      none (clock tree step)
                                     buffers, 6 hung earlier
-shift-mode hold                     pass 3: 25 hold buffers on 18 pins,     26 hold buffers on 26 pins
+shift-mode hold                     pass 3: 25 hold buffers on 18 pins,     26 hold buffers on 26 pins                  25 hold buffers on 25 pins
                                     43 nets
-repair on the extraction            pass 4: 1 cell added, 3 resized,        2 resized
+repair on the extraction            pass 4: 1 cell added, 3 resized,        2 resized                                   1 buffer added, 28 resized
                                     8 nets
-east port registers' clock          pass 5: 1 delay buffer out, 4 leaf      none
+east port registers' clock          pass 5: 1 delay buffer out, 4 leaf      none                                        none
                                     masters, a wide rule on one net
-nets routed again                   each pass's changed nets (passes 3 to   every signal net
-                                    5), every net (passes 1 and 2)
-time at 8 threads                   1 h 58 min (release build)              repair 8 min, changes and routing to GDS
-                                                                            36 min (working build)
-==================================  ======================================  ==========================================
+nets routed again                   each pass's changed nets (passes 3 to   every signal net, fresh global routes       126 nets globally, every net in the
+                                    5), every net (passes 1 and 2)                                                      detailed route along its guide
+time at 8 threads                   1 h 58 min (release build)              repair 8 min, changes and routing to GDS    repair 7 min, changes 2 min, routing to
+                                                                            36 min (working build)                      GDS 28 min (working build, beside
+                                                                                                                        another run)
+==================================  ======================================  ==========================================  ==========================================
+
+Second round: layer assignment and the ECO's route
+==================================================
+
+The second round starts from the same clock tree database (``base``'s 4_1_cts.odb of the flow of 49866d4) and the same partition views, at 8 threads; its builds are working builds on this machine, named by their flow variants, and none was built from a clean checkout.
+
+ECO route along the kept guides (commit 2d22142)
+------------------------------------------------
+
+repair_apply.tcl now makes the changes inside ``global_route -start_incremental`` and ``-end_incremental``, so that only the changed nets are routed globally again and every other net keeps the guide of the flow's own route.
+On the first round's repair (variant ``eco_inc``: 26 shift hold buffers, 2 resized cells, 56 nets) the detailed route ended with 0 violations in 17 min and no DRT-1231, and the flow's final report gave -7.14 ps setup and +9.90 ps hold, where laying every wire along fresh global routes had given -37.25 ps and -14.24 ps.
+Sign-off's slack and clock checks on it (``--only slack,clocks``): setup -6.1 ps at ``scan_out[7]`` (functional setup elsewhere +6.4 ps), shift-mode hold +2.9 ps at FF at ``odom_word[41]``, clocks passing with 33.8 ps of port skew.
+Commit 2d22142's message says that only the changed nets lose their wires; a later test showed otherwise (below): the incremental route takes every net's wires off, so the detailed route lays every net again, along the kept guides.
+
+Resistance-aware global route (commit 47ef9cf)
+----------------------------------------------
+
+``scan_out[7]``'s chain ran 500 um on M2 to M4 (the ``eco`` layout: 62.9 um of M2 on one repeater's net).
+With ``ENABLE_RESISTANCE_AWARE = 1`` the global route step (variant ``rtrial``, from the same clock tree database) ended at +10.24 ps setup and +15.00 ps hold, where the flow of 49866d4 ended at -23.99 ps and +14.90 ps, and five of the chain's eight long nets came onto M6 and M7 in the routed layout (two repeater nets stayed on M2 and the partition pin's net on M4).
+Its shift-mode listing found 40 pins below 15 ps at FF and buffered all of them (43 hold buffers, none left alone).
+Routed by the flow (final report): setup -18.09 ps (TNS -86.77 ps) on the ``warp_origin_x`` inputs of ``u_slice0`` and ``u_slice4``, hold +1.41 ps; ``clk`` port registers -19.1..+29.4 ps at SS and -5.9..+27.1 ps at FF.
+The route to GDS took 30 min.
+
+ECO on that layout
+------------------
+
+Each row is one ECO on ``rtrial``'s routed top: the repair session's figures on its extraction, then the flow's final report after the route, then sign-off's ``--only slack,clocks`` where it was run.
+
+=======================  ================  ===================  ====================  =====================  ========================
+variant                  repair margins    repair: cells, WNS   route                 final report           sign-off setup / hold
+                         setup/hold/shift
+=======================  ================  ===================  ====================  =====================  ========================
+``rtrial_eco``           5 / 0 / 5         1 new, 7 resized;    every net again;      -23.48 (TNS -72.32)    not run
+                                           -18.09 to +5.76      changed nets without  / +11.31
+                                                                resistance-aware
+``rtrial_eco2``          10 / 5 / 10       26 new, 13 resized;  as above              -49.98 (TNS -99.84)    not run
+                                           +10.49                                     / +13.12
+``rtrial_eco3``          (eco2's changes)  as eco2              every net again;      -3.82 (TNS -6.80)      -3.8 (u_distrib to
+                                                                changed nets          / +11.55               ``u_path/query_mask``)
+                                                                resistance-aware                             / +8.0
+``rtrial_eco4``          25 / 5 / 10       26 new, 28 resized;  as eco3               +4.65 / +8.00          -0.8 (``rst_n`` to
+                         (this change)     +10.91                                                            ``odom_event``) / +8.0
+``rtrial_eco5``          (eco4's changes)  as eco4              changed nets only,    -26.78 (TNS -69.45)    not run
+                                                                others' wires kept    / +7.62
+=======================  ================  ===================  ====================  =====================  ========================
+
+- ``rtrial_eco``: the changed nets were routed again without the layer assignment; ``net4822`` (``rst_n``'s broadcast) went from 137 um of M6 to 110 um of M2.
+- ``rtrial_eco4``'s repair stopped at +10.91 ps against its 25 ps aim (``RSZ-0062``): 25 shift hold buffers at the ``odom_word`` inputs and two other SI pins, 1 buffer and 28 resized cells for setup, 126 nets routed again globally. Times: repair 7 min 22 s, changes 1 min 48 s, route to GDS 28 min 22 s (37 min 32 s in all, beside another run).
+- ``rtrial_eco5`` kept the wires of every net but the 126 changed ones (a third session made the changes once more on the routed database and took the incremental route's guides; 17,035 of 17,135 routed nets kept their wires). The detailed route stopped once with ``DRT-1231`` on ``u_distrib/evidence_store[0][14]`` SE (net ``net5294``, not changed); with that net's wires taken off too it ended with 0 violations. Routed among the kept wires, ``net4822`` took 56 um of M4 and its stage 127 ps where ``rtrial_eco4``'s took 81 ps, and three ``rst_n`` paths missed by up to 26.8 ps, so that session and its retry are not part of the flow.
+- Against the repair session's figure the detailed route moved the worst setup by +6.6 (``eco_inc``), -14.3 (``rtrial_eco3``) and -6.3 ps (``rtrial_eco4``).
+
+Sign-off on ``rtrial_eco4`` (``--only slack,clocks``, build/signoff/ogm_rtrial_eco4)::
+
+    FAIL  slack        29 of 30 items passed, 122 s
+            fail setup/func/SS: -0.000826 ns (at least 0), rst_n to odom_event$_SDFF_PN0_/D; 1 of 5794 endpoints miss, by 0.000826 ns in all
+    PASS  clocks       13 of 13 items passed, 193 s
+    figures: period_ns=1 setup_slack_ns=-0.000826 hold_slack_ns=0.007972
+
+Hold is +8.0 ps at FF in both modes (+33.6 ps at SS), ``scan_out[15]`` +14.3 ps, port skew 31.9 ps, clock slew 27.0 ps.
+The ``rst_n`` path: the input budget of 500 ps from the mean register, then ``rst_n``'s broadcast to the synchronously reset registers at the ports (``place4822``, eight loads, 81 ps), an AND gate and the shift hold buffer that the global route step put at ``odom_event``'s D (35 ps), against ``odom_event``'s clock, which sign-off times 106 ps before the reference register (782.6 ps at the capture, early derate, against 888.5 ps at the reference, late derate; the derates account for about 85 ps of that).
+The clocks of ``rtrial_eco4`` at the final extraction: ``clk`` port registers -17.7..+30.3 ps at SS and -5.6..+28.1 ps at FF (flow log 6_report.log).
 
 Open, for the next runs
 -----------------------
 
-- The ECO's detailed route with the unchanged wires kept (DRT-1231 above, twice): routing every wire again costs 17 ps of setup and 21 ps of hold here. Taking off the wires in a window around each pin of the changed nets, so that the router can place an access point where kept wires may block it, is the next try; the cause is not shown.
-- ``scan_out[7]`` (-15.8 ps at sign-off) and the ``warp_cos`` inputs of ``u_slice4`` (-19.9 ps): both cross between the partitions and the top, whose clock pins and registers the new tree moved by some picoseconds; not yet analysed further.
-- The trunk leaves' routed lateness (above), and with it shift-mode hold at ``odom_word`` (-7.3 ps at FF).
+- Margins of item 4: the best ECO layout (``rtrial_eco4``) misses setup by 0.8 ps on one ``rst_n`` path, against release 1.0's +6.4 ps; its hold (+8.0 ps) is above release 1.0's +4.8 ps. The detailed route after the ECO moves the worst setup by 6 to 15 ps either way, and the resizer stops near +11 ps, so one pass does not yet leave the margin. The ``rst_n`` broadcast to the port registers with synchronous reset, and those registers' clocks (early at SS against the reference register), are the next place to look.
+- Keeping the unchanged wires in the ECO's detailed route (``rtrial_eco5``) routed, after one DRT-1231 retry, but slowed the changed critical nets; not part of the flow.
+- The latest port registers still come 28 to 30 ps after the mean on the routed layouts at both corners (``rtrial_eco4``: up to +30.3 ps at SS and +28.1 ps at FF), as the trunk leaves did in the first round; the cause is not found (the trunks' routed layers were not measured). The ECO still adds 25 shift hold buffers, 23 of them at the ``odom_word`` inputs.
+- ``make top-eco`` of commit 47ef9cf (the flow as committed, from synthesis) was started on this machine; its figures are not in this record unless a later section gives them.
 - Release 1.1 (a clean build, two clean builds compared, ``--release`` at each level) is not made.
