@@ -222,6 +222,20 @@ Hold is +8.0 ps at FF in both modes (+33.6 ps at SS), ``scan_out[15]`` +14.3 ps,
 The ``rst_n`` path: the input budget of 500 ps from the mean register, then ``rst_n``'s broadcast to the synchronously reset registers at the ports (``place4822``, eight loads, 81 ps), an AND gate and the shift hold buffer that the global route step put at ``odom_event``'s D (35 ps), against ``odom_event``'s clock, which sign-off times 106 ps before the reference register (782.6 ps at the capture, early derate, against 888.5 ps at the reference, late derate; the derates account for about 85 ps of that).
 The clocks of ``rtrial_eco4`` at the final extraction: ``clk`` port registers -17.7..+30.3 ps at SS and -5.6..+28.1 ps at FF (flow log 6_report.log).
 
+Flat timing of both levels on ``rtrial_eco4`` (``make flat-timing FINAL_TOP=...rtrial_eco4 OWN_BUILD=...``, the project's check on the flow's final netlists and SPEF)::
+
+    flat-timing slow func boundary skew on clk 27.4 ps, the top's 2276 registers at 836.6 ps, the partitions' 17128 at 809.2 ps
+    flat-timing slow func setup worst -0.83 ps, 1 failing endpoints, through the partition boundary nets 16.41 ps
+    flat-timing slow func hold worst 22.52 ps, 0 failing endpoints, through the partition boundary nets 22.52 ps
+    flat-timing: FAIL slow func, setup slack -0.83 ps
+    flat-timing slow shift hold worst 19.91 ps, 0 failing endpoints, through the partition boundary nets 22.48 ps
+    flat-timing fast func boundary skew on clk 10.4 ps, the top's 2276 registers at 479.0 ps, the partitions' 17128 at 468.6 ps
+    flat-timing fast func hold worst 5.31 ps, 0 failing endpoints, through the partition boundary nets 5.31 ps
+    flat-timing fast shift hold worst 5.29 ps, 0 failing endpoints, through the partition boundary nets 5.29 ps
+    flat-timing: PASS fast, modes func shift
+
+Against release 1.0 (runs/release_1_0.rst): slow func setup -0.83 ps where it had +8.89 ps, fast hold +5.29 ps where it had +4.76 ps; boundary skew 27.4 ps at SS and 10.4 ps at FF (release 1.0: 31.1 and 13.4 ps).
+
 Open, for the next runs
 -----------------------
 

@@ -13,8 +13,8 @@ Setup and hold are met at every corner and mode against the partition views with
 The figures below are from that run (the release build). Release 1.0 is rebuilt from its tag: check out `release-1.0` and run `make signoff` there.
 The partition's picture is doc/pictures/ogm_slice_route.png; hand-off and integration notes are in doc/integration.rst.
 
-Since release 1.0, main moves the top's systematic ECO fixes into the stages that cause them (issue 19, toward release 1.1, which is not made yet): the clock tree step designs the port registers' branches, the clock tree and global route steps repair shift-mode hold, and the ECO after routing is one pass of residual repair (runs/top_clock_tree.rst). The partition, the RTL and the constraints are unchanged.
-That flow has been run once, as a working build on this machine and not from a clean checkout; its results, and what it still misses, are in runs/top_clock_tree.rst. The figures of the table below remain release 1.0's.
+Since release 1.0, main moves the top's systematic ECO fixes into the stages that cause them (issue 19, toward release 1.1, which is not made yet): the clock tree step designs the port registers' branches, the clock tree and global route steps repair shift-mode hold, the global route assigns layers by resistance, and the ECO after routing is one pass of residual repair (runs/top_clock_tree.rst). The partition, the RTL and the constraints are unchanged.
+That flow has been run as working builds on this machine, not from a clean checkout; their results, and what they still miss, are in runs/top_clock_tree.rst. The figures of the table below remain release 1.0's.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) and its review recor
 
 Open:
 - The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
-- Release 1.1 (issue 19): the flow of main, with the port registers' branches in the clock tree step and a one-pass ECO, has not yet been built from a clean checkout, nor compared between two clean builds. Its one working build (runs/top_clock_tree.rst) fails sign-off's slack check after the ECO: setup -19.9 ps (``warp_cos`` into ``u_slice4``), -15.8 ps at ``scan_out[7]``, and shift-mode hold -7.3 ps at FF at the ``odom_word`` inputs, where release 1.0 passes; its clock check passes (port skew 32.3 ps). The ECO lays every wire again, because its detailed route with the unchanged wires kept stops on a pin without an access point, and that second route costs timing.
+- Release 1.1 (issue 19): the flow of main has not yet been built from a clean checkout, nor compared between two clean builds. Its best working build (runs/top_clock_tree.rst, variant ``rtrial_eco4``) misses sign-off's slack check after the ECO by 0.8 ps of setup on one ``rst_n`` path, where release 1.0 has +6.4 ps; its hold (+8.0 ps, both modes at FF) is above release 1.0's +4.8 ps and its port skew (31.9 ps) below release 1.0's 34.0 ps, and flat timing on it fails slow func setup by the same 0.83 ps and passes the other three sessions (fast hold +5.29 ps). The detailed route after the ECO moves the worst setup by 6 to 15 ps from the ECO's own figure, so one pass does not yet leave the margin.
 - Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
