@@ -155,19 +155,52 @@ top-sources: top-eco
 
 # sign-off of both levels and the project's own checks on the final netlists
 # Every step runs, so that one miss does not hide the next, and the target
-# fails if any of them failed.
+# fails if any of them failed. The two sign-off runs go first, side by side,
+# since drc-sram reads the top's DRC markers and ir-map both levels' power
+# lists; then the own checks run in groups, SIGNOFF_JOBS groups at a time,
+# the steps of a group one after the other (a check's bad-input run reads its
+# good run's output, or writes into the same folder). The shared simulation
+# models are built once before the groups start. Each step's output comes
+# out whole when it ends (make -O), and every failed step is listed.
 
-SIGNOFF_STEPS = signoff-slice signoff-top drc-sram drc-sram-bad scan-shift scan-shift-bad scan-shift-top scan-shift-top-bad bist-stuck bist-stuck-bad \
-                flat-timing flat-timing-bad ir-map ir-map-bad fourstate fourstate-bad \
-                vt-mix vt-mix-bad query-latency query-latency-bad handoff handoff-bad
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FAILED = $(STAMPS)/signoff.failed
+SIGNOFF_GROUPS = drc bist flat ir scan scanbad scantop scantopbad fourstate vtmix query handoff
+signoff_group_drc = drc-sram drc-sram-bad
+signoff_group_bist = bist-stuck bist-stuck-bad
+signoff_group_flat = flat-timing flat-timing-bad
+signoff_group_ir = ir-map ir-map-bad
+signoff_group_scan = scan-shift
+signoff_group_scanbad = scan-shift-bad
+signoff_group_scantop = scan-shift-top
+signoff_group_scantopbad = scan-shift-top-bad
+signoff_group_fourstate = fourstate fourstate-bad
+signoff_group_vtmix = vt-mix vt-mix-bad
+signoff_group_query = query-latency query-latency-bad
+signoff_group_handoff = handoff handoff-bad
+
+.PHONY: signoff-first signoff-models
 
 signoff: top-eco top-sources
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(STAMPS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j2 -O signoff-first
+	@$(MAKE) --no-print-directory signoff-models || echo signoff-models >> $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -O $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+signoff-first: signoff-group-slice signoff-group-top
+signoff_group_slice = signoff-slice
+signoff_group_top = signoff-top
+
+signoff-models: $(OWN_MACRO_MODEL) $(OWN_STUCK_MACRO_MODEL) $(OWN_CELL_MODELS)
+
+signoff-group-%:
+	@for step in $(signoff_group_$*); do \
+	  echo "signoff: $$step started $$(date +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "signoff: $$step passed $$(date +%H:%M:%S)"; \
+	  else echo "signoff: $$step FAILED $$(date +%H:%M:%S)"; echo $$step >> $(SIGNOFF_FAILED); fi; \
+	done
 
 signoff-slice:
 	signoff run signoff/ogm_slice.toml --out build/signoff/ogm_slice
