@@ -155,17 +155,22 @@ top-sources: top-eco
 
 # sign-off of both levels and the project's own checks on the final netlists
 # Every step runs, so that one miss does not hide the next, and the target
-# fails if any of them failed. The two sign-off runs go first, side by side,
-# since drc-sram reads the top's DRC markers and ir-map both levels' power
-# lists; then the own checks run in groups, SIGNOFF_JOBS groups at a time,
-# the steps of a group one after the other (a check's bad-input run reads its
-# good run's output, or writes into the same folder). The shared simulation
-# models are built once before the groups start. Each step's output comes
-# out whole when it ends (make -O), and every failed step is listed.
+# fails if any of them failed. The steps run in groups, SIGNOFF_JOBS groups
+# at a time, the steps of a group one after the other (a check's bad-input
+# run reads its good run's output, or writes into the same folder). The two
+# sign-off runs are groups of their own with their cores pinned; drc-sram
+# reads the top's DRC markers and ir-map both levels' power lists, so their
+# groups wait for both runs. The shared simulation models are built once
+# before any group starts. Each step's output comes out whole when it ends
+# (make -O), and every failed step is listed.
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
+SIGNOFF_TOP_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 3
 SIGNOFF_FAILED = $(STAMPS)/signoff.failed
-SIGNOFF_GROUPS = drc bist flat ir scan scanbad scantop scantopbad fourstate vtmix query handoff
+SIGNOFF_GROUPS = top slice drc bist flat ir scan scanbad scantop scantopbad fourstate vtmix query handoff
+signoff_group_top = signoff-top
+signoff_group_slice = signoff-slice
 signoff_group_drc = drc-sram drc-sram-bad
 signoff_group_bist = bist-stuck bist-stuck-bad
 signoff_group_flat = flat-timing flat-timing-bad
@@ -179,21 +184,20 @@ signoff_group_vtmix = vt-mix vt-mix-bad
 signoff_group_query = query-latency query-latency-bad
 signoff_group_handoff = handoff handoff-bad
 
-.PHONY: signoff-first signoff-models
+.PHONY: signoff-groups signoff-models
 
 signoff: top-eco top-sources
 	@mkdir -p $(STAMPS) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j2 -O signoff-first
-	@$(MAKE) --no-print-directory signoff-models || echo signoff-models >> $(SIGNOFF_FAILED)
-	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -O $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -O signoff-groups
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-first: signoff-group-slice signoff-group-top
-signoff_group_slice = signoff-slice
-signoff_group_top = signoff-top
+signoff-groups: $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
+$(addprefix signoff-group-,$(SIGNOFF_GROUPS)): signoff-models
+signoff-group-drc signoff-group-ir: signoff-group-top signoff-group-slice
 
-signoff-models: $(OWN_MACRO_MODEL) $(OWN_STUCK_MACRO_MODEL) $(OWN_CELL_MODELS)
+signoff-models:
+	@$(MAKE) --no-print-directory $(OWN_MACRO_MODEL) $(OWN_STUCK_MACRO_MODEL) $(OWN_CELL_MODELS) || echo signoff-models >> $(SIGNOFF_FAILED)
 
 signoff-group-%:
 	@for step in $(signoff_group_$*); do \
@@ -203,10 +207,10 @@ signoff-group-%:
 	done
 
 signoff-slice:
-	signoff run signoff/ogm_slice.toml --out build/signoff/ogm_slice
+	signoff run signoff/ogm_slice.toml -j $(SIGNOFF_SLICE_CORES) --out build/signoff/ogm_slice
 
 signoff-top:
-	signoff run signoff/ogm.toml --out build/signoff/ogm
+	signoff run signoff/ogm.toml -j $(SIGNOFF_TOP_CORES) --out build/signoff/ogm
 
 # layout pictures and the top's clock tree, committed under doc/pictures
 
