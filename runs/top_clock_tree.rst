@@ -236,11 +236,60 @@ Flat timing of both levels on ``rtrial_eco4`` (``make flat-timing FINAL_TOP=...r
 
 Against release 1.0 (runs/release_1_0.rst): slow func setup -0.83 ps where it had +8.89 ps, fast hold +5.29 ps where it had +4.76 ps; boundary skew 27.4 ps at SS and 10.4 ps at FF (release 1.0: 31.1 and 13.4 ps).
 
+The committed flow from synthesis
+=================================
+
+Two builds of the committed flow at 8 threads, from synthesis of the top:
+
+- build A: ``make top-eco`` of commit 47ef9cf in the earlier session's checkout, the partition and its views taken from that checkout's stamps, the top's folder emptied by the make target (top synthesis 03:47, GDS 04:40, ECO to GDS 05:29 that day);
+- build B: ``make top-eco`` of commit 1f17122, whose flow files equal 47ef9cf's, in a fresh clone with an empty build folder on a machine set up anew, the partition built too (started 05:43; partition GDS 07:20, views 07:23, top synthesis 07:24, placement 07:34, clock tree step 08:02, global route step 08:11, detailed route 09:16, top GDS about 09:30, ECO repair written 09:48). The machine is slower than build A's: the top's detailed route took 65 min here against 27 min there.
+
+Both wrote the same databases (sha1, first 16 characters; the release build of 1.0 in runs/release_1_0.rst for comparison):
+
+========================================  ====================  ====================  ====================
+database                                  build A (47ef9cf)     build B (1f17122)     release 1.0
+========================================  ====================  ====================  ====================
+partition 6_final.odb                     66135ef0501f2456      66135ef0501f2456      66135ef0501f2456
+top 3_5_place_dp                          690a3ba7e0dfb9f2      690a3ba7e0dfb9f2      690a3ba7e0dfb9f2
+top 4_1_cts                               5e7dfc3f03d6ac9e      5e7dfc3f03d6ac9e      61f5e8c258bbfec4
+top 5_1_grt                               447180581d9f1bc8      447180581d9f1bc8      --
+top 5_2_route                             f60d1c5c6d3f84be      f60d1c5c6d3f84be      039d7e3c143410b3
+top base 6_final.odb / .def               d36203d14538bad8 /    d36203d14538bad8 /    2c2bb2a9c41d1deb /
+                                          4b324030f06ec368      4b324030f06ec368      cac526188497fb9f
+top eco 6_final.odb / .def                9675b721b7acb58f /    not yet written       e82d699e9ad63c5e /
+                                          5af455f622214d96                            73d6a46870016299
+========================================  ====================  ====================  ====================
+
+The flow's own figures (both builds alike where both are given): the global route step ends at +10.24 ps setup and +15.31 ps hold (log 5_1_grt.log); the routed top's final report gives -18.35 ps setup (TNS -105.06 ps) and +0.92 ps hold.
+The ECO's repair session on its extraction (log 5_0_eco_repair.log) lists 28 register pins below the shift-mode margin of 10 ps at FF, none at SS, with the worst shift-mode hold at +3.29 ps, so the routed layout has no shift-mode hold miss before the ECO and the 28 buffers are margin (26 of the pins are ``odom_word`` inputs with 56 to 64 ps of functional setup, 2 are scan inputs in ``u_distrib``); the resizer takes setup from -18.35 ps to +14.25 ps with 2 buffers and 36 resized cells (RSZ-0051: 8 up, 28 in Vt), and the changes file counts 30 new cells, 33 resized and 142 nets.
+After the ECO's route, build A's final report gives +12.27 ps setup and +11.84 ps hold; the ``clk`` port registers stand -15.8..+32.6 ps from the mean at SS and -4.4..+29.3 ps at FF, the ``reg_clk`` ones +27.5..+30.6 ps.
+Sign-off has not judged the top of these builds: build A's slack check was started in the earlier session and lost with its machine, and build B's ECO was still routing when this record was written.
+The partition's ``signoff run signoff/ogm_slice.toml -j 4`` on build B (09:07 to 10:00, beside the top's detailed route) gave ``SIGNOFF PASS ogm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with release 1.0's figures (setup_slack_ns=0.041534, hold_slack_ns=0.017836, power_mw=29.183).
+
+ECO of the committed flow against release 1.0's:
+
+==================================  ======================================  ==========================================
+                                    release 1.0 (five passes)               ``make top-eco`` of 47ef9cf (one pass)
+==================================  ======================================  ==========================================
+port register leaves                passes 1 and 2: 11 leaves, 20 delay     none (clock tree step)
+                                    buffers, 6 hung earlier
+shift-mode hold                     pass 3: 25 hold buffers on 18 pins,     28 hold buffers on 28 pins, for margin
+                                    43 nets                                 (worst before it +3.29 ps)
+repair on the extraction            pass 4: 1 cell added, 3 resized,        2 buffers added, 33 cells resized
+                                    8 nets
+east port registers' clock          pass 5: 1 delay buffer out, 4 leaf      none
+                                    masters, a wide rule on one net
+nets routed again                   each pass's changed nets (passes 3 to   142 changed nets globally, every net in
+                                    5), every net (passes 1 and 2)          the detailed route along its guide
+time at 8 threads                   1 h 58 min (release build)              49 min (build A: repair about 10 min,
+                                                                            changes 2, route 27, fill, report and
+                                                                            GDS 9); build B still routing
+==================================  ======================================  ==========================================
+
 Open, for the next runs
 -----------------------
 
 - Margins of item 4: the best ECO layout (``rtrial_eco4``) misses setup by 0.8 ps on one ``rst_n`` path, against release 1.0's +6.4 ps; its hold (+8.0 ps) is above release 1.0's +4.8 ps. The detailed route after the ECO moves the worst setup by 6 to 15 ps either way, and the resizer stops near +11 ps, so one pass does not yet leave the margin. The ``rst_n`` broadcast to the port registers with synchronous reset, and those registers' clocks (early at SS against the reference register), are the next place to look.
 - Keeping the unchanged wires in the ECO's detailed route (``rtrial_eco5``) routed, after one DRT-1231 retry, but slowed the changed critical nets; not part of the flow.
 - The latest port registers still come 28 to 30 ps after the mean on the routed layouts at both corners (``rtrial_eco4``: up to +30.3 ps at SS and +28.1 ps at FF), as the trunk leaves did in the first round; the cause is not found (the trunks' routed layers were not measured). The ECO still adds 25 shift hold buffers, 23 of them at the ``odom_word`` inputs.
-- ``make top-eco`` of commit 47ef9cf (the flow as committed, from synthesis) was started on this machine; its figures are not in this record unless a later section gives them.
 - Release 1.1 (a clean build, two clean builds compared, ``--release`` at each level) is not made.

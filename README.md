@@ -14,7 +14,7 @@ The figures below are from that run (the release build). Release 1.0 is rebuilt 
 The partition's picture is doc/pictures/ogm_slice_route.png; hand-off and integration notes are in doc/integration.rst.
 
 Since release 1.0, main moves the top's systematic ECO fixes into the stages that cause them (issue 19, toward release 1.1, which is not made yet): the clock tree step designs the port registers' branches, the clock tree and global route steps repair shift-mode hold, the global route assigns layers by resistance, and the ECO after routing is one pass of residual repair (runs/top_clock_tree.rst). The partition, the RTL and the constraints are unchanged.
-That flow has been run as working builds on this machine, not from a clean checkout; their results, and what they still miss, are in runs/top_clock_tree.rst. The figures of the table below remain release 1.0's.
+That flow has been run as working builds and, through its ECO, twice from synthesis with the same bytes at every step, once in a fresh clone on a machine set up anew (runs/top_clock_tree.rst, "The committed flow from synthesis"); `make signoff` has not yet been run on it, so the figures of the table below remain release 1.0's.
 
 ## Targets and results
 
@@ -42,7 +42,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) and its review recor
 
 Open:
 - The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
-- Release 1.1 (issue 19): the flow of main has not yet been built from a clean checkout, nor compared between two clean builds. Its best working build (runs/top_clock_tree.rst, variant ``rtrial_eco4``) misses sign-off's slack check after the ECO by 0.8 ps of setup on one ``rst_n`` path, where release 1.0 has +6.4 ps; its hold (+8.0 ps, both modes at FF) is above release 1.0's +4.8 ps and its port skew (31.9 ps) below release 1.0's 34.0 ps, and flat timing on it fails slow func setup by the same 0.83 ps and passes the other three sessions (fast hold +5.29 ps). The detailed route after the ECO moves the worst setup by 6 to 15 ps from the ECO's own figure, so one pass does not yet leave the margin.
+- Release 1.1 (issue 19) is not made. The committed flow (``make top-eco``) was built twice at 8 threads with the same databases at every step up to the base layout's GDS and the ECO's repair, one of the two in a fresh clone on a machine set up anew (runs/top_clock_tree.rst, "The committed flow from synthesis"). Its ECO is one pass (2 repair buffers, 28 shift-mode hold buffers for margin, 33 resized cells, 142 nets) and the flow's final report after it gives +12.27 ps setup and +11.84 ps hold (build A). Sign-off's slack and clock checks, flat timing, the top's full `signoff run`, the own checks and `make signoff` have not been run on that layout, so item 4's margins are not shown. The partition's `signoff run` on the fresh clone's build gives SIGNOFF PASS with release 1.0's figures. The best layout that sign-off has judged, the working build ``rtrial_eco4``, misses setup by 0.8 ps on one ``rst_n`` path (release 1.0: +6.4 ps), with hold +8.0 ps and port skew 31.9 ps.
 - Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
@@ -64,6 +64,6 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench` and the mutant and coverage checks at both levels, the partition flow through global placement with its own checks, the floorplan and scan check, `signoff run --early` on the placed partition and on the top's netlist, and the own checks that need no routed layout, each also on its bad input.
 
-`make signoff` rebuilds both levels to GDS, runs the top's ECO after routing (`make top-eco`; five passes and about 2 h at release 1.0, one pass on main), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`. For release 1.0 it took 6 h 0 min on eight threads (3 h 51 min to the end of sign-off), and it runs outside CI.
+`make signoff` rebuilds both levels to GDS, runs the top's ECO after routing (`make top-eco`; five passes and about 2 h at release 1.0, one pass on main), writes the bump feed points, and runs `signoff run` at both levels, the project's own checks on the final netlists and `make handoff`; since commit 4e19bcb these steps run in groups, six at a time (`SIGNOFF_JOBS`), the two sign-off runs with their cores pinned, and this grouped order has not yet been timed on a full run. For release 1.0, whose steps ran one after another, it took 6 h 0 min on eight threads (3 h 51 min to the end of sign-off), and it runs outside CI.
 Other targets: `make slice-final`, `make slice-final-views`, `make top-final`, `make top-eco`, `make handoff`, `make drc-sram`, `make pictures`, `make bench`, `make mutants`, `make early`, `make check-floorplan`.
 `build/` may be a link to a folder outside the checkout; stages are redone when the content of their inputs changes.
