@@ -242,9 +242,9 @@ The committed flow from synthesis
 Two builds of the committed flow at 8 threads, from synthesis of the top:
 
 - build A: ``make top-eco`` of commit 47ef9cf in the earlier session's checkout, the partition and its views taken from that checkout's stamps, the top's folder emptied by the make target (top synthesis 03:47, GDS 04:40, ECO to GDS 05:29 that day);
-- build B: ``make top-eco`` of commit 1f17122, whose flow files equal 47ef9cf's, in a fresh clone with an empty build folder on a machine set up anew, the partition built too (started 05:43; partition GDS 07:20, views 07:23, top synthesis 07:24, placement 07:34, clock tree step 08:02, global route step 08:11, detailed route 09:16, top GDS about 09:30, ECO repair written 09:48). The machine is slower than build A's: the top's detailed route took 65 min here against 27 min there.
+- build B: ``make top-eco`` of commit 1f17122, whose flow files equal 47ef9cf's, in a fresh clone with an empty build folder on a machine set up anew, the partition built too (started 05:43; partition GDS 07:20, views 07:23, top synthesis 07:24, placement 07:34, clock tree step 08:02, global route step 08:11, detailed route 09:16, top GDS about 09:30, ECO repair written 09:48, ECO route 10:52, ECO GDS 11:04). The machine is slower than build A's: the top's detailed route took 65 min here against 27 min there.
 
-Both wrote the same databases (sha1, first 16 characters; the release build of 1.0 in runs/release_1_0.rst for comparison):
+Both wrote the same databases at every step, the ECO's final one included (sha1, first 16 characters; the release build of 1.0 in runs/release_1_0.rst for comparison):
 
 ========================================  ====================  ====================  ====================
 database                                  build A (47ef9cf)     build B (1f17122)     release 1.0
@@ -256,14 +256,14 @@ top 5_1_grt                               447180581d9f1bc8      447180581d9f1bc8
 top 5_2_route                             f60d1c5c6d3f84be      f60d1c5c6d3f84be      039d7e3c143410b3
 top base 6_final.odb / .def               d36203d14538bad8 /    d36203d14538bad8 /    2c2bb2a9c41d1deb /
                                           4b324030f06ec368      4b324030f06ec368      cac526188497fb9f
-top eco 6_final.odb / .def                9675b721b7acb58f /    not yet written       e82d699e9ad63c5e /
-                                          5af455f622214d96                            73d6a46870016299
+top eco 6_final.odb / .def                9675b721b7acb58f /    9675b721b7acb58f /    e82d699e9ad63c5e /
+                                          5af455f622214d96      5af455f622214d96      73d6a46870016299
 ========================================  ====================  ====================  ====================
 
 The flow's own figures (both builds alike where both are given): the global route step ends at +10.24 ps setup and +15.31 ps hold (log 5_1_grt.log); the routed top's final report gives -18.35 ps setup (TNS -105.06 ps) and +0.92 ps hold.
 The ECO's repair session on its extraction (log 5_0_eco_repair.log) lists 28 register pins below the shift-mode margin of 10 ps at FF, none at SS, with the worst shift-mode hold at +3.29 ps, so the routed layout has no shift-mode hold miss before the ECO and the 28 buffers are margin (26 of the pins are ``odom_word`` inputs with 56 to 64 ps of functional setup, 2 are scan inputs in ``u_distrib``); the resizer takes setup from -18.35 ps to +14.25 ps with 2 buffers and 36 resized cells (RSZ-0051: 8 up, 28 in Vt), and the changes file counts 30 new cells, 33 resized and 142 nets.
-After the ECO's route, build A's final report gives +12.27 ps setup and +11.84 ps hold; the ``clk`` port registers stand -15.8..+32.6 ps from the mean at SS and -4.4..+29.3 ps at FF, the ``reg_clk`` ones +27.5..+30.6 ps.
-Sign-off has not judged the top of these builds: build A's slack check was started in the earlier session and lost with its machine, and build B's ECO was still routing when this record was written.
+After the ECO's route, the final report of both builds gives +12.27 ps setup and +11.84 ps hold; in build A the ``clk`` port registers stand -15.8..+32.6 ps from the mean at SS and -4.4..+29.3 ps at FF, the ``reg_clk`` ones +27.5..+30.6 ps.
+Sign-off has not judged the top of these builds: build A's slack check was started in the earlier session and lost with its machine, and build B's ECO ended at 11:04 of a session that had to stop soon after.
 The partition's ``signoff run signoff/ogm_slice.toml -j 4`` on build B (09:07 to 10:00, beside the top's detailed route) gave ``SIGNOFF PASS ogm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with release 1.0's figures (setup_slack_ns=0.041534, hold_slack_ns=0.017836, power_mw=29.183).
 
 ECO of the committed flow against release 1.0's:
@@ -283,7 +283,8 @@ nets routed again                   each pass's changed nets (passes 3 to   142 
                                     5), every net (passes 1 and 2)          the detailed route along its guide
 time at 8 threads                   1 h 58 min (release build)              49 min (build A: repair about 10 min,
                                                                             changes 2, route 27, fill, report and
-                                                                            GDS 9); build B still routing
+                                                                            GDS 9); 1 h 34 min on build B's
+                                                                            slower machine (route 59 min)
 ==================================  ======================================  ==========================================
 
 Open, for the next runs
