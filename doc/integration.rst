@@ -242,7 +242,7 @@ Top clock tree after release 1.0
 The figures above are release 1.0's. Its clock tree step lifted every port register's leaf one buffer, and its ECO after routing moved 11 of them with 20 delay buffers and widened the 140 um wire to the east leaves.
 The flow since commit 49866d4 builds a branch for each port register's leaf in the clock tree step instead (doc/plan.rst, "Clock trees"; runs/top_clock_tree.rst): in the working build of runs/top_clock_tree.rst it has two trunks along the spine from taps beside the root, one to each edge, four trunks and 21 BUFx12 repeaters in all, and the leaves of the other port registers on taps higher up their own paths.
 The project's table of each port register's arrival (flow/ogm/port_arrival.tcl) is written by the clock tree step, the global route step and the final report of every build, into build/ogm/reports/asap7/ogm/VARIANT/port_arrival_STAGE.tsv.
-The tree's picture, from the working build's ECO layout, is doc/pictures/ogm_clock_tree.png (``make pictures``): partitions grey, tree nets blue, branch nets and repeaters red, leaf buffers green, port registers black.
+The tree's picture, from the ECO layout of the committed flow (runs/top_clock_tree.rst, build B), is doc/pictures/ogm_clock_tree.png (``make pictures``): partitions grey, tree nets blue, branch nets and repeaters red, leaf buffers green, port registers black.
 Since commit 47ef9cf the top's global route assigns layers by resistance (ORFS's ``ENABLE_RESISTANCE_AWARE``), in the flow's own route, in its incremental routes after repair and in the ECO, so the long port and broadcast nets, ``scan_out``'s repeater chains among them, run mostly on M6 and M7; a change to the top after routing should route its changed nets the same way, or the nets come back on M2 to M4 and slower (runs/top_clock_tree.rst, "Second round").
 That flow has no release yet, and its working builds miss sign-off's slack check (README, runs/top_clock_tree.rst), so the hand-off views and every other figure in these notes remain release 1.0's.
 
