@@ -50,6 +50,7 @@ ogm            47ef9cf    ECO, GDS        -0.8     -0.8      +8.0    0         -
 ogm            (j)        global route    +10.2    0         +15.3   0         --      --               top_clock_tree.rst
 ogm            (j)        routed, GDS     -18.4    -105.1    +0.9    0         --      --               top_clock_tree.rst
 ogm            (j)        ECO, GDS        +12.3    0         +11.8   0         --      --               top_clock_tree.rst
+ogm            1f17122    ECO, GDS        +10.4    0         +7.8    0         --      --               top_clock_tree.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -66,4 +67,4 @@ The 1064440 rows are release 1.0, ``make signoff`` from a clean checkout on a ma
 (h) is the working build of the flow of 49866d4 (the port registers' branches in the clock tree step and shift-mode hold in the flow's repair), built through global route as trial "90 um pitch, trunks" of runs/top_clock_tree.rst and routed by the flow; its global route and routed rows are the flow's own figures (its final report for the routed row). The 52425a0 row is that layout after the one-pass ECO, with sign-off's slack check alone (``signoff run --only slack,clocks``); its hold figure is shift mode at FF, where functional hold passes at every corner; DRC, power and IR were not run on it.
 The 2d22142 row is the first round's repair (``eco``'s changes) routed again along the kept guides (variant ``eco_inc``), with sign-off's slack check alone; its setup figure is ``scan_out[7]`` and its hold figure shift mode at FF.
 (i) is the second round's working build ``rtrial``: the clock tree database of (h) routed with resistance-aware layer assignment (the setting of 47ef9cf), the flow's own figures. The 47ef9cf row is that layout after the one-pass ECO of 47ef9cf (variant ``rtrial_eco4``), with sign-off's slack check alone (``--only slack,clocks``); DRC, power and IR are in runs/top_clock_tree.rst where they were run.
-(j) is ``make top-eco`` of the committed flow (47ef9cf; again from 1f17122, whose flow files are the same, in a fresh clone on a machine set up anew, with the same databases at every step, the ECO's final one included), the flow's own figures; its ECO row is the final report of both builds.
+(j) is ``make top-eco`` of the committed flow (47ef9cf; again from 1f17122, whose flow files are the same, in a fresh clone on a machine set up anew, with the same databases at every step, the ECO's final one included), the flow's own figures; its ECO row is the final report of both builds. The 1f17122 row is that layout (build B, the flow files of 47ef9cf) with sign-off's slack check alone (``--only slack,clocks``); its hold figure is shift mode at FF.

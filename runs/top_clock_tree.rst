@@ -263,7 +263,15 @@ top eco 6_final.odb / .def                9675b721b7acb58f /    9675b721b7acb58f
 The flow's own figures (both builds alike where both are given): the global route step ends at +10.24 ps setup and +15.31 ps hold (log 5_1_grt.log); the routed top's final report gives -18.35 ps setup (TNS -105.06 ps) and +0.92 ps hold.
 The ECO's repair session on its extraction (log 5_0_eco_repair.log) lists 28 register pins below the shift-mode margin of 10 ps at FF, none at SS, with the worst shift-mode hold at +3.29 ps, so the routed layout has no shift-mode hold miss before the ECO and the 28 buffers are margin (26 of the pins are ``odom_word`` inputs with 56 to 64 ps of functional setup, 2 are scan inputs in ``u_distrib``); the resizer takes setup from -18.35 ps to +14.25 ps with 2 buffers and 36 resized cells (RSZ-0051: 8 up, 28 in Vt), and the changes file counts 30 new cells, 33 resized and 142 nets.
 After the ECO's route, the final report of both builds gives +12.27 ps setup and +11.84 ps hold; in build A the ``clk`` port registers stand -15.8..+32.6 ps from the mean at SS and -4.4..+29.3 ps at FF, the ``reg_clk`` ones +27.5..+30.6 ps.
-Sign-off has not judged the top of these builds: build A's slack check was started in the earlier session and lost with its machine, and build B's ECO ended at 11:04 of a session that had to stop soon after.
+Sign-off's slack and clock checks on build B's ECO layout (``signoff run signoff/ogm.toml -j 14 --only slack,clocks --out build/signoff/ogm_main``, 11:10 to 11:19)::
+
+    PASS  slack        30 of 30 items passed, 286 s
+            note: timed by the project's Liberty views as given, not flat: ogm_slice
+    PASS  clocks       13 of 13 items passed, 490 s
+    figures: period_ns=1 setup_slack_ns=0.01035 hold_slack_ns=0.007826
+
+Setup is +10.35 ps (SS, functional, ``stereo_valid`` to ``stereo_credits[1]``) and hold +7.83 ps (FF, shift mode, ``odom_data[34]`` to ``odom_word[34]``; functional hold at FF +11.84 ps), against release 1.0's +6.4 ps and +4.8 ps; port skew on ``clk`` 32.6 ps at SS, 32.3 ps at TT and 29.3 ps at FF (limit 50 ps), clock slew 26.8 ps at TT.
+This is the first layout of the one-pass ECO whose sign-off slack meets item 4's bars against the partition views with OCV; DRC, LVS, power, IR and the rest of ``signoff run`` were not run on it in this session, and flat timing was started at its end.
 The partition's ``signoff run signoff/ogm_slice.toml -j 4`` on build B (09:07 to 10:00, beside the top's detailed route) gave ``SIGNOFF PASS ogm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with release 1.0's figures (setup_slack_ns=0.041534, hold_slack_ns=0.017836, power_mw=29.183).
 
 ECO of the committed flow against release 1.0's:
@@ -290,7 +298,7 @@ time at 8 threads                   1 h 58 min (release build)              49 m
 Open, for the next runs
 -----------------------
 
-- Margins of item 4: the best ECO layout (``rtrial_eco4``) misses setup by 0.8 ps on one ``rst_n`` path, against release 1.0's +6.4 ps; its hold (+8.0 ps) is above release 1.0's +4.8 ps. The detailed route after the ECO moves the worst setup by 6 to 15 ps either way, and the resizer stops near +11 ps, so one pass does not yet leave the margin. The ``rst_n`` broadcast to the port registers with synchronous reset, and those registers' clocks (early at SS against the reference register), are the next place to look.
+- Margins of item 4 on working builds (superseded by the committed flow's layout above, whose sign-off slack passes with +10.35 ps and +7.83 ps): the best working ECO layout (``rtrial_eco4``) misses setup by 0.8 ps on one ``rst_n`` path, against release 1.0's +6.4 ps; its hold (+8.0 ps) is above release 1.0's +4.8 ps. The detailed route after the ECO moves the worst setup by 6 to 15 ps either way, and the resizer stops near +11 ps, so one pass does not yet leave the margin. The ``rst_n`` broadcast to the port registers with synchronous reset, and those registers' clocks (early at SS against the reference register), are the next place to look.
 - Keeping the unchanged wires in the ECO's detailed route (``rtrial_eco5``) routed, after one DRT-1231 retry, but slowed the changed critical nets; not part of the flow.
 - The latest port registers still come 28 to 30 ps after the mean on the routed layouts at both corners (``rtrial_eco4``: up to +30.3 ps at SS and +28.1 ps at FF), as the trunk leaves did in the first round; the cause is not found (the trunks' routed layers were not measured). The ECO still adds 25 shift hold buffers, 23 of them at the ``odom_word`` inputs.
 - Release 1.1 (a clean build, two clean builds compared, ``--release`` at each level) is not made.
