@@ -271,7 +271,15 @@ Sign-off's slack and clock checks on build B's ECO layout (``signoff run signoff
     figures: period_ns=1 setup_slack_ns=0.01035 hold_slack_ns=0.007826
 
 Setup is +10.35 ps (SS, functional, ``stereo_valid`` to ``stereo_credits[1]``) and hold +7.83 ps (FF, shift mode, ``odom_data[34]`` to ``odom_word[34]``; functional hold at FF +11.84 ps), against release 1.0's +6.4 ps and +4.8 ps; port skew on ``clk`` 32.6 ps at SS, 32.3 ps at TT and 29.3 ps at FF (limit 50 ps), clock slew 26.8 ps at TT.
-This is the first layout of the one-pass ECO whose sign-off slack meets item 4's bars against the partition views with OCV; DRC, LVS, power, IR and the rest of ``signoff run`` were not run on it in this session, and flat timing was started at its end.
+This is the first layout of the one-pass ECO whose sign-off slack meets item 4's bars against the partition views with OCV; DRC, LVS, power, IR and the rest of ``signoff run`` were not run on it in this session, and flat timing (``make flat-timing``) was run at its end; its slow corner ended, its fast corner was stopped unfinished when the session had to end, so fast hold is not shown::
+
+    flat-timing slow func boundary skew on clk 30.5 ps, the top's 2276 registers at 836.1 ps, the partitions' 17128 at 805.6 ps
+    flat-timing slow func setup worst 10.41 ps, 0 failing endpoints, through the partition boundary nets 17.70 ps
+    flat-timing slow func hold worst 15.47 ps, 0 failing endpoints, through the partition boundary nets 15.47 ps
+    flat-timing slow shift hold worst 15.43 ps, 0 failing endpoints, through the partition boundary nets 15.43 ps
+    flat-timing: PASS slow, modes func shift
+
+Slow func setup +10.41 ps against release 1.0's +8.89 ps.
 The partition's ``signoff run signoff/ogm_slice.toml -j 4`` on build B (09:07 to 10:00, beside the top's detailed route) gave ``SIGNOFF PASS ogm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with release 1.0's figures (setup_slack_ns=0.041534, hold_slack_ns=0.017836, power_mw=29.183).
 
 ECO of the committed flow against release 1.0's:

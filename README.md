@@ -42,7 +42,7 @@ Closed: the specification (doc/plan.rst, doc/interface.rst) and its review recor
 
 Open:
 - The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
-- Release 1.1 (issue 19) is not made. The committed flow (``make top-eco``) was built twice at 8 threads with the same databases at every step, the ECO's final one included, one of the two in a fresh clone on a machine set up anew (runs/top_clock_tree.rst, "The committed flow from synthesis"). Its ECO is one pass (2 repair buffers, 28 shift-mode hold buffers for margin, 33 resized cells, 142 nets) and the flow's final report after it gives +12.27 ps setup and +11.84 ps hold in both builds. Sign-off's slack and clock checks on it pass (`--only slack,clocks`): setup +10.35 ps, hold +7.83 ps, port skew at most 32.6 ps, above release 1.0's +6.4 ps and +4.8 ps. Flat timing, the top's full `signoff run`, the own checks and `make signoff` have not been run on that layout. The partition's `signoff run` on the fresh clone's build gives SIGNOFF PASS with release 1.0's figures.
+- Release 1.1 (issue 19) is not made. The committed flow (``make top-eco``) was built twice at 8 threads with the same databases at every step, the ECO's final one included, one of the two in a fresh clone on a machine set up anew (runs/top_clock_tree.rst, "The committed flow from synthesis"). Its ECO is one pass (2 repair buffers, 28 shift-mode hold buffers for margin, 33 resized cells, 142 nets) and the flow's final report after it gives +12.27 ps setup and +11.84 ps hold in both builds. Sign-off's slack and clock checks on it pass (`--only slack,clocks`): setup +10.35 ps, hold +7.83 ps, port skew at most 32.6 ps, above release 1.0's +6.4 ps and +4.8 ps. Flat timing passes at the slow corner (setup +10.41 ps, release 1.0 +8.89 ps); its fast corner was not finished. The top's full `signoff run`, the own checks and `make signoff` have not been run on that layout. The partition's `signoff run` on the fresh clone's build gives SIGNOFF PASS with release 1.0's figures.
 - Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
