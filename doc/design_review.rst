@@ -20,12 +20,12 @@ Bench runs are those of ``tb/ogm_tb.sv``, selected with ``+test=NAME``.
      - Beats to (0, 0), (16, 0) and (1, 0) arrive in cycles 0 to 2, and words 0 and 2 of row 0 share a bank. The third beat forwards only from M, which then holds word 2, so it rebuilds word 0 from the old value in the macro and the first update is lost.
      - serious
      - History registers W1 and W2 follow M, and an update forwards from the youngest of the three that holds its word (design specification, Forwarding).
-     - ``+test=conflicts``
+     - ``+test=forwarding``
    * - DR-2
      - Four updates to one word in cycles 0 to 3 write their bank at edges 4 to 7. An update to another word of that bank, delayed by a single cycle, still reads at a write edge.
      - minor
      - An update that reads is held while its read edge meets any write-back to its bank, and is checked again every cycle (Bank schedule).
-     - ``+test=conflicts``
+     - ``+test=forwarding`` (the cells; no run counts the stalls)
    * - DR-3
      - The clear pass and March C- used all eight macros in every cycle, 28 mW of macro power against the 17.8 mW that sizes the grid, and BIST had no path to compare 512 bits a cycle.
      - serious
@@ -70,7 +70,7 @@ Bench runs are those of ``tb/ogm_tb.sv``, selected with ``+test=NAME``.
      - Words P and Q share bank 0. P is updated in cycle 0 (written at edge 4), Q in cycle 1 (edge 5), and P again in cycle 4 after two empty cycles. Counted in updates, P is still in flight and is not held, but counted in cycles its read at edge 5 meets the write of Q. If both sides count updates, an update to P just after a warp takes its base word from M as it was before the warp.
      - serious
      - An update is in flight in the three cycles after its issue, and M, W1 and W2 shift in every cycle, empty ones included (Forwarding).
-     - ``+test=conflicts``
+     - ``+test=forwarding``
    * - SR-2
      - With the translation in the last of several passes, the earlier passes rotate it. A frame of 8 degrees with a translation of (20, 0) cells in two passes moves the grid by (19.95, 1.40) cells.
      - serious

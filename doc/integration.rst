@@ -256,8 +256,9 @@ Each clock must run while its reset is asserted.
 reset          clock        minimum length   what it clears alone
 =============  ===========  ===============  ================================================================
 ``rst_n``      ``clk``      16 ``clk``       the core: queues, distributor, the partitions' pipelines, the
-                            cycles           register file and both controllers' pulse registers; the grid is
-                                             then cleared by the clear pass
+                            cycles and two   register file and both controllers' pulse registers; the grid is
+                            ``reg_clk``      then cleared by the clear pass
+                            cycles
 ``reg_rst_n``  ``reg_clk``  8 ``reg_clk``    the register port's handshake on both sides (``reg_ack`` low, a
                             cycles           held request dropped); not the register file or the core
 =============  ===========  ===============  ================================================================
@@ -384,7 +385,6 @@ Memory BIST is run through the register port (registers in doc/interface.rst, Re
 
 Each partition runs March C- on buffer 0 and then on buffer 1, four SRAMs at a time, which takes 5,120 cycles with SRAM access.
 BIST ends with both buffers at zero and buffer 0 active, so it also clears the grid.
-A register access takes about four ``reg_clk`` and six ``clk`` cycles from ``reg_req`` to ``reg_ack`` (doc/interface.rst).
 
 ``make bist-stuck`` on the partition's final netlist (release build) gave:
 

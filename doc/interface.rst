@@ -18,7 +18,9 @@ port             dir    width  budget         meaning
 ===============  =====  =====  =============  ===========================================================
 clk              in     1                     core clock, 1.0 ns
 rst_n            in     1      500 ps         core reset, active low, synchronous to clk
-reg_clk          in     1                     register port clock, 5.0 ns, asynchronous to clk
+reg_clk          in     1                     register port clock, 5.0 ns or slower, asynchronous to
+                                              clk; it may stop between accesses while both resets are
+                                              high
 reg_rst_n        in     1      2 ns           register port reset, active low, synchronous to reg_clk
 stereo_valid     in     1      400 ps         evidence beat offered
 stereo_ready     out    1      400 ps         evidence beat accepted when valid is high
@@ -85,7 +87,7 @@ The block performs the access in the core domain and raises ``reg_ack``; for a r
 The requester then lowers ``reg_req``, and the block lowers ``reg_ack``.
 The next request may start once ``reg_ack`` is low.
 ``reg_req`` is synchronized into clk and the acknowledge back into reg_clk, and every ``reg_*`` port is sampled or driven by a reg_clk register.
-An access takes about four reg_clk cycles and six clk cycles from ``reg_req`` to ``reg_ack``.
+``reg_ack`` rises at the third to fifth reg_clk edge after the first edge that samples ``reg_req`` high.
 
 Registers
 ---------
@@ -95,16 +97,20 @@ index    name          kind  reset        fields
 =======  ============  ====  ===========  =============================================================
 0x00     ID            RO    0x4F474D31   identification
 0x01     CTRL          WO    0            bit 0: write 1 to request BIST; reads 0
-0x02     STATUS        RO    0            bit 0 ready (clear pass ended), bit 1 warp active, bit 2 BIST requested
-                                          or running, bit 3 BIST done (cleared when a request is taken), bit 4
-                                          debug read done (cleared by a DEBUG_ADDR write), bits 15:8 BIST fail
-                                          of partition 0 to 7 (valid while bit 3 is 1)
+0x02     STATUS        RO    0            bit 0 ready (clear pass ended), bit 1 warp active (from the
+                                          distributor taking the odometry to the end of the frame's last
+                                          pass), bit 2 BIST requested or running, bit 3 BIST done (cleared
+                                          by the CTRL write that requests BIST), bit 4 debug read done
+                                          (cleared by a DEBUG_ADDR write), bits 15:8 BIST fail of
+                                          partition 0 to 7 (valid while bit 3 is 1)
 0x03     THRESHOLD     RW    0            bits 7:0 signed occupancy threshold
 0x04     SATURATION    RW    0x7F80       bits 7:0 signed sat_min, bits 15:8 signed sat_max
 0x05     FRAMES        RO    0            odometry transfers whose warp has ended
 0x06     CYCLE         RO    0            clk cycles since rst_n was last released
-0x07     WARP_FIRST    RO    0            CYCLE at the first destination write of the last frame's warp
-0x08     WARP_LAST     RO    0            CYCLE at the last destination write of the last frame's warp
+0x07     WARP_FIRST    RO    0            CYCLE at the first destination write of the last frame whose
+                                          warp has ended (updated with FRAMES)
+0x08     WARP_LAST     RO    0            CYCLE at the last destination write of the last frame whose
+                                          warp has ended (updated with FRAMES)
 0x09     DEBUG_ADDR    RW    0            bits 6:0 x, bits 13:8 y; a write starts a debug read
 0x0A     DEBUG_DATA0   RO    0            cells of slices 0 to 3 of the last debug read, slice n at bits 8n+7:8n
 0x0B     DEBUG_DATA1   RO    0            cells of slices 4 to 7, slice n at bits 8(n-4)+7:8(n-4)
@@ -112,11 +118,11 @@ other                  --                 reads 0, writes are ignored
 =======  ============  ====  ===========  =============================================================
 
 Unused bits read 0.
-A frame's warp cycles are WARP_LAST - WARP_FIRST + 1: 1,024 for a one-pass frame with eight lanes.
+A frame's warp cycles are WARP_LAST - WARP_FIRST + 1: 1,024 for a one-pass frame with eight lanes, and N·1,024 + 14·(N - 1) for a frame of N passes.
 CYCLE counts the rising edges of clk after the first edge at which ``rst_n`` is sampled high, so the edge of CYCLE value k is at the time of that edge plus k periods.
 
-A write to THRESHOLD or SATURATION takes effect within eight clk cycles after ``reg_ack`` rises.
-Its order against streaming transfers in flight is free: an update or query issued within those cycles may use either value.
+A write to THRESHOLD or SATURATION takes effect between ``reg_req`` rising and eight clk cycles after ``reg_ack`` rises.
+An update or query issued in that time may use either value.
 
 Requests that meet
 ==================
@@ -142,7 +148,9 @@ BIST request with transfers accepted                        accepted transfers c
                                                             during BIST wait in the queues; afterwards they act on the cleared
                                                             grid
 BIST request during a warp                                  the warp completes first
-debug read with traffic                                     the read waits until the distributor is idle
+debug read with traffic                                     the read waits until the distributor is idle and sees every
+                                                            transfer made before ``reg_req`` rose; its order against later
+                                                            transfers is free
 second DEBUG_ADDR write while a debug read waits            the address is replaced and one read is made
 CTRL write of 1 while BIST is requested or running          ignored
 BIST request during the clear pass                          BIST starts after the clear pass
@@ -155,8 +163,8 @@ Resets
 ================  =======================  ===================================================================
 reset             minimum length           what a reset of this domain alone does
 ================  =======================  ===================================================================
-rst_n             16 clk cycles            clears the core: queues, distributor, partitions' pipelines, the
-                                           register file and the clock controllers' shift registers; the grid
+rst_n             16 clk cycles and two    clears the core: queues, distributor, partitions' pipelines, the
+                  reg_clk cycles           register file and the clock controllers' shift registers; the grid
                                            is then cleared by the clear pass (256 cycles after the reset
                                            reaches the partitions). The register handshake is not reset.
 reg_rst_n         8 reg_clk cycles         clears the register port's handshake on both sides: ``reg_ack`` low,
@@ -164,7 +172,7 @@ reg_rst_n         8 reg_clk cycles         clears the register port's handshake 
                                            the core are not reset.
 ================  =======================  ===================================================================
 
-The minimum length covers the pin and distribution registers of rst_n (two stages into the partitions), the two-flop synchronizers of the register handshake and the deepest pipeline that a reset clears.
+The minimum length covers the pin and distribution registers of rst_n (two stages into the partitions), the two-flop synchronizers of the register handshake, the reg_clk synchronizer through which rst_n reaches the register-side scan clock controller, and the deepest pipeline that a reset clears.
 
 Every streaming ready and ``result_valid`` is low from the first clk edge at which ``rst_n`` is sampled low until the clear pass has ended.
 A transfer at that edge is discarded by the reset, and a result offered then is withdrawn.
@@ -175,6 +183,6 @@ A register access during a reset therefore behaves as follows:
 
 - A request raised while ``rst_n`` is low, or pending when it falls, waits and is performed after ``rst_n`` is released, and ``reg_ack`` follows once.
 - A write performed before ``rst_n`` falls is acknowledged once, and the reset then clears its effect.
-- While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is taken, and the core's acknowledge flag is cleared. An access that the core has already performed stays performed. After the release, a request still held high is performed as a new access.
+- While ``reg_rst_n`` is low no request is taken, and ``reg_ack`` is low from the second reg_clk edge that samples it low. The core's acknowledge flag is cleared. An access that the core has already performed stays performed. After the release, a request still held high is performed as a new access.
 
 Both resets may be asserted together in any order; once both have been released for their minimum lengths, the block behaves as after power-up.

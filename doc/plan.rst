@@ -69,7 +69,7 @@ Frame operation
 Transfers on the four streaming ports are valid/ready.
 A frame is an odometry transfer followed by any number of evidence and path-request transfers.
 
-1. When odometry is transferred, every evidence beat and path request transferred before it is completed first: all its updates are written back, all its queries are answered, and the result of every such path request is computed and waits in the result queue (it may leave after the warp has started). Meanwhile the transform is computed.
+1. When odometry is transferred, every evidence beat and path request transferred before it is completed first: all its updates are written back, all its queries are answered, and the result of every such path request is computed and waits in the result queue (it may leave after the warp has started). The transform setup starts when the distributor takes the odometry, after all of them have been issued.
 2. The warp passes run. In each pass every partition reads a 2 x 2-word window of its active buffer and writes one word of the other buffer per word slot, and at the end of the pass the active buffer changes in every partition.
 3. Integration and queries run until the next odometry transfer. Evidence and path requests transferred in the same cycle as the odometry, or later, are applied to the warped grid.
 
@@ -110,7 +110,7 @@ The first pass reads the original grid, so the translation is taken in the origi
 The result of a frame is defined as the N passes applied in turn, each by the pass formulas below with zero outside the grid.
 Their source positions compose to c + R(N·phi)(p - c) + (dx, dy), the one-step transform up to the truncation of phi, but the values do not: each pass interpolates again, and a cell whose source in an intermediate pass falls outside the grid reads zero even where its one-step source lies inside.
 The reference model therefore runs the passes as the hardware does.
-A frame of N passes takes N pass times, a gap of a few cycles between passes for the last write and the buffer change, and the transform setup, which overlaps the drain before the first pass.
+A frame of N passes takes N pass times, a gap of 14 cycles between passes for the last write and the buffer change, and the transform setup, which starts when the distributor takes the odometry (on an idle block the first destination write follows the odometry transfer by 78 cycles).
 
 Sine and cosine
 ---------------
@@ -183,7 +183,7 @@ Every cycle of a pass reads the four window banks of the active buffer and write
 
 Warp pipeline, one register stage each: address generation; macro access; capture of the four bank outputs beside the macros and selection of the source buffer; lane byte selection (four 16:1 byte multiplexers per lane) with the differences between neighbouring cells; the two partial sums of the bilinear form; the final sum with rounding and clamping; destination write.
 The lane evaluates the interpolation in the expanded form a·256 + (b-a)·16·fx + (c-a)·16·fy' + (d-c-b+a)·fx·fy', which is equal to the nested form above in exact integers and splits evenly over two stages.
-The origin sum of the window row takes one more cycle when a pass starts, so the first destination write follows ``warp_start`` at the pins by ten cycles.
+The origin sum of the window row takes one more cycle when a pass starts, so ``warp_write`` is first high in the tenth cycle after the cycle in which ``warp_start`` is high.
 The bank outputs are registered before they fan out to the lanes, because the wiring from the macros across the partition does not fit in the cycle after the macro's access time.
 
 Integration
@@ -273,6 +273,8 @@ Latency
 
 Query latency from issue in the top to the reduction, without contention: issue register, partition input register, macro access, capture, threshold and output register, reduction input register, reduction: 6 cycles.
 The requirement allows 9; the plan keeps room for one retiming register in each direction of the spine.
+On an idle block a path request is answered 14 cycles after its transfer, plus one cycle for each word of its corridor and one for each word query.
+Under load the rate of queries is free.
 
 A query reads the bank at edge t+1 like an update, so it is held while an update to the same word is in flight or while its read edge meets a write-back to its bank.
 It therefore always sees every update issued before it.
@@ -360,17 +362,21 @@ warp_cos/sin       in      18, 18       cos_q and sin_q, held during the pass
 warp_write         out     1            copy of the destination write enable, high in the cycle before each
                                         edge at which the pass writes a word
 warp_done          out     1            one-cycle pulse after the pass's last write and the buffer change
-clear_done         out     1            high once the clear pass after reset has ended
+clear_done         out     1            high from 258 cycles after rst_n is released at the pins
+                                        until the next reset
 cfg_threshold      in      8            THRESHOLD
 cfg_sat_min/max    in      8, 8         saturation limits
 bist_start         in      1            start BIST
-bist_done          out     1            high from the end of BIST to the next start or reset
+bist_done          out     1            high from 5,124 cycles after bist_start to the next start or
+                                        reset
 bist_fail          out     1            a read differed; valid while bist_done is high
 scan_en            in      1            scan shift enable
 scan_in, scan_out  in/out  2, 2         two scan chains
 =================  ======  ===========  ===========================================================
 
 At most one of upd_valid and qry_valid is high in a cycle, and neither is high during a warp pass, BIST or the clear pass.
+warp_start and bist_start come at least five cycles after the last upd_valid or qry_valid.
+An update, query or warp write within three cycles of a change of cfg_threshold, cfg_sat_min or cfg_sat_max may use either value.
 The warp parameters at the pins lie in the range that the transform setup produces: 0 < warp_cos ≤ 65,536 and the magnitude of warp_sin at most 4,096.
 The partition relies on it, keeping lane x positions modulo 2^20 and comparing window rows modulo 8.
 The clear pass is run by the BIST engine as its first March element (up, write 0) on buffer 0.
@@ -501,7 +507,7 @@ top cells of its own                   14,000       requirement
 warp pass                              1,024 cyc.   LANES = 8 (2,048 with 4)
 =====================================  ===========  =================================================
 
-The locked limits give ``cells`` as 54,000 for the partition and 28,000 for the top, twice the requirement's estimates; the size check holds the netlists to 1.5 times those figures, and the project reports its counts against the requirement's.
+The locked limits give ``cells`` as 27,000 for the partition and 14,000 for the top, the requirement's estimates, and the size check holds each synthesized netlist to 1.5 times those figures (40,500 and 21,000), buffers and ties aside.
 
 RTL freeze
 ==========
