@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 27000
 
 [timing]
 max_delay_ns = 1.0
