@@ -180,7 +180,7 @@ signoff_group_scanbad = scan-shift-bad
 signoff_group_scantop = scan-shift-top
 signoff_group_scantopbad = scan-shift-top-bad
 signoff_group_fourstate = fourstate fourstate-bad
-signoff_group_vtmix = vt-mix vt-mix-bad
+signoff_group_vtmix = vt-mix vt-mix-bad vt-mix-final vt-mix-final-bad
 signoff_group_query = query-latency query-latency-bad
 signoff_group_handoff = handoff handoff-bad
 

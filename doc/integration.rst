@@ -443,10 +443,11 @@ The list reflects release 1.0, the release build of commit 1064440 (runs/release
 =========================================  ========================================================  =========================
 item                                       figure                                                    record
 =========================================  ========================================================  =========================
-top DRC, 'tool:' row in signoff/pending    9,334 markers (9,226 M4.W.3, 108 M4.S.2), every one on    runs/drc_sram.rst,
+top DRC, 'tool:' rows in signoff/pending   9,334 markers (9,226 M4.W.3, 108 M4.S.2), every one on    runs/drc_sram.rst,
                                            an SRAM inside a partition, where the top's sign-off      ``make drc-sram``
                                            takes the SRAM as an empty cell; the partition's own
-                                           DRC on the same GDS passes
+                                           DRC on the same GDS passes; only these two rules are
+                                           listed, so any other rule fails sign-off
 release run of the top                     ``signoff run --release`` gives SIGNOFF FAIL on the       runs/release_1_0.rst
                                            DRC row above, since nothing may be open at a release;
                                            the partition's gives SIGNOFF PASS

@@ -12,7 +12,9 @@ drc-sram:
 
 # The first M4.W.3 marker is moved to (300, 130) um, the middle of the spine
 # between the two rows of partitions, and must be the only one found
-# elsewhere. A copy without its markers file must fail on that file.
+# unexplained. An M6 marker on an SRAM must fail too, since only the SRAM
+# pin rules are explained there. A copy without its markers file must fail
+# on that file.
 drc-sram-bad:
 	rm -rf $(DRC_SRAM_BAD)
 	mkdir -p $(DRC_SRAM_BAD)/moved/drc $(DRC_SRAM_BAD)/missing/drc
@@ -23,8 +25,14 @@ drc-sram-bad:
 	! DRC_SRAM_WORK=$(DRC_SRAM_BAD)/moved scripts/drc_sram/run.sh $(DRC_SRAM_BAD)/moved $(DRC_SRAM_TOP_ODB) $(DRC_SRAM_SLICE_ODB) \
 	  > $(DRC_SRAM_BAD)/moved.log 2>&1
 	cat $(DRC_SRAM_BAD)/moved.log
-	grep '^elsewhere M4.W.3 300.000 130.000 .* in top$$' $(DRC_SRAM_BAD)/moved.log
-	grep '^drc-sram: FAIL, 1 of [0-9]* counted markers lie on no SRAM$$' $(DRC_SRAM_BAD)/moved.log
+	grep '^unexplained M4.W.3 300.000 130.000 .* in top$$' $(DRC_SRAM_BAD)/moved.log
+	grep '^drc-sram: FAIL, 1 of [0-9]* counted markers are not M4.S.2 or M4.W.3 markers on an SRAM$$' $(DRC_SRAM_BAD)/moved.log
+	python3 tests/cases/drc_sram_m6_marker.py $(DRC_SRAM_SIGNOFF) $(DRC_SRAM)/outlines.txt $(DRC_SRAM_BAD)/m6
+	! DRC_SRAM_WORK=$(DRC_SRAM_BAD)/m6 scripts/drc_sram/run.sh $(DRC_SRAM_BAD)/m6 $(DRC_SRAM_TOP_ODB) $(DRC_SRAM_SLICE_ODB) \
+	  > $(DRC_SRAM_BAD)/m6.log 2>&1
+	cat $(DRC_SRAM_BAD)/m6.log
+	grep '^unexplained M6.W.3 .* on SRAM u_slice[0-7]/' $(DRC_SRAM_BAD)/m6.log
+	grep '^drc-sram: FAIL, 1 of [0-9]* counted markers are not M4.S.2 or M4.W.3 markers on an SRAM$$' $(DRC_SRAM_BAD)/m6.log
 	! DRC_SRAM_WORK=$(DRC_SRAM_BAD)/missing scripts/drc_sram/run.sh $(DRC_SRAM_BAD)/missing $(DRC_SRAM_TOP_ODB) $(DRC_SRAM_SLICE_ODB) \
 	  > $(DRC_SRAM_BAD)/missing.log 2>&1
 	cat $(DRC_SRAM_BAD)/missing.log

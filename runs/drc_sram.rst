@@ -3,7 +3,8 @@ Top DRC markers on SRAMs
 ==========================
 
 Sign-off's DRC of the top counts 9,334 markers in two rules that stock blocks do not break, and leaves 305,999 markers in 18 rules that stock blocks break too out of its count (``drc_stock_markers``).
-The DRC row stays open under a 'tool:' reason only while every counted marker lies on one of the SRAMs inside the partitions, where the top's GDS holds the vias onto the macro pins but the macro is taken as an empty cell.
+The DRC rows of those two rules stay open under a 'tool:' reason only while every counted marker is one of them and lies on one of the SRAMs inside the partitions, where the top's GDS holds the vias onto the macro pins but the macro is taken as an empty cell.
+Any other rule that the top's DRC fails is a sign-off failure, since signoff/pending lists only these two.
 ``make drc-sram`` (mk/drc_sram.mk, scripts/drc_sram/) holds the markers to that condition.
 
 Method
@@ -15,8 +16,9 @@ The SRAM outlines (``fakeram_256x64``) are read from the partition's final datab
 The orientation table is held to the database by placing each partition's own outline and comparing it with the instance's box.
 When the top database is among sign-off's inputs, its SHA-256 must equal the one in the report.
 
-A marker is on an SRAM when its whole box lies inside an SRAM outline grown by 0.01 um.
-The check passes only when every counted marker is on an SRAM and at least one marker was read.
+A marker is explained when its rule is M4.W.3 or M4.S.2, the rules of the SRAMs' pin layer, and its whole box lies inside an SRAM outline grown by 0.01 um.
+A marker of any other counted rule is unexplained wherever it lies, so an M6 or M7 error of the top's own wires over an SRAM fails the check.
+The check passes only when every counted marker is explained and at least one marker was read.
 A missing or unreadable file, a report without a drc check, a line of violations.txt that does not parse, a count that differs from the report, or a rule set that matches no marker fails it.
 
 Result

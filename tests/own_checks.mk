@@ -5,7 +5,7 @@ OWN_MACRO_MODEL = $(OWN_BUILD)/models/fakeram_256x64.v
 KIT_MACRO_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 PLACED_SLICE_ODB = build/ogm_slice/results/asap7/ogm_slice/base/3_place.odb
 
-.PHONY: fourstate fourstate-bad vt-mix vt-mix-bad query-latency query-latency-bad
+.PHONY: fourstate fourstate-bad vt-mix vt-mix-bad vt-mix-final vt-mix-final-bad query-latency query-latency-bad
 
 # macro model for simulation
 # the kit's model ORs a write into the stored word, which leaves the cleared
@@ -38,13 +38,40 @@ fourstate-bad: $(OWN_MACRO_MODEL)
 vt-mix:
 	openroad -no_init -exit scripts/vt_mix.tcl
 
-# the placed partition with every RVT cell made SLVT must fail on its share
+# the placed partition with every RVT and LVT cell made SLVT must fail on its share
 vt-mix-bad:
 	mkdir -p $(OWN_BUILD)/vt-mix-bad
 	PLACED_ODB=$(PLACED_SLICE_ODB) SWAPPED_ODB=$(OWN_BUILD)/vt-mix-bad/slvt.odb \
 	  openroad -no_init -exit tests/cases/vt_mix_slvt_swap.tcl
 	! ODB=$(OWN_BUILD)/vt-mix-bad/slvt.odb openroad -no_init -exit scripts/vt_mix.tcl > $(OWN_BUILD)/vt-mix-bad/vt_mix.log 2>&1
 	grep '^vt-mix: FAIL, SLVT is .* above the limit' $(OWN_BUILD)/vt-mix-bad/vt_mix.log
+
+# threshold voltage mix of both levels' final databases and of the whole design
+FINAL_SLICE_ODB = build/ogm_slice/results/asap7/ogm_slice/base/6_final.odb
+FINAL_TOP_ODB = build/ogm/results/asap7/ogm/eco/6_final.odb
+
+vt-mix-final:
+	ODB=$(FINAL_SLICE_ODB) openroad -no_init -exit scripts/vt_mix.tcl
+	ODB=$(FINAL_TOP_ODB) PARTITION_ODB=$(FINAL_SLICE_ODB) openroad -no_init -exit scripts/vt_mix.tcl
+
+# Each level with its RVT and LVT cells made SLVT must fail on its own share.
+# The swapped partition under the unchanged top must fail on the whole
+# design's share while the top's own cells pass.
+VT_MIX_FINAL_BAD = $(OWN_BUILD)/vt-mix-final-bad
+
+vt-mix-final-bad:
+	rm -rf $(VT_MIX_FINAL_BAD)
+	mkdir -p $(VT_MIX_FINAL_BAD)
+	PLACED_ODB=$(FINAL_SLICE_ODB) SWAPPED_ODB=$(VT_MIX_FINAL_BAD)/slice.odb openroad -no_init -exit tests/cases/vt_mix_slvt_swap.tcl
+	PLACED_ODB=$(FINAL_TOP_ODB) SWAPPED_ODB=$(VT_MIX_FINAL_BAD)/top.odb openroad -no_init -exit tests/cases/vt_mix_slvt_swap.tcl
+	! ODB=$(VT_MIX_FINAL_BAD)/slice.odb openroad -no_init -exit scripts/vt_mix.tcl > $(VT_MIX_FINAL_BAD)/slice.log 2>&1
+	grep "^vt-mix: FAIL, SLVT is .* of ogm_slice's .* above the limit" $(VT_MIX_FINAL_BAD)/slice.log
+	! ODB=$(VT_MIX_FINAL_BAD)/top.odb PARTITION_ODB=$(FINAL_SLICE_ODB) openroad -no_init -exit scripts/vt_mix.tcl > $(VT_MIX_FINAL_BAD)/top.log 2>&1
+	grep "^vt-mix: FAIL, SLVT is .* of ogm's .* above the limit" $(VT_MIX_FINAL_BAD)/top.log
+	! ODB=$(FINAL_TOP_ODB) PARTITION_ODB=$(VT_MIX_FINAL_BAD)/slice.odb openroad -no_init -exit scripts/vt_mix.tcl > $(VT_MIX_FINAL_BAD)/whole.log 2>&1
+	grep "^vt-mix: PASS, SLVT is .* of ogm's " $(VT_MIX_FINAL_BAD)/whole.log
+	grep "^vt-mix: FAIL, SLVT is .* of the whole design's .* above the limit" $(VT_MIX_FINAL_BAD)/whole.log
+	cat $(VT_MIX_FINAL_BAD)/slice.log $(VT_MIX_FINAL_BAD)/top.log $(VT_MIX_FINAL_BAD)/whole.log
 
 # query read from issue to the reduction
 query-latency: $(OWN_MACRO_MODEL)

@@ -112,6 +112,7 @@ def main():
     parser.add_argument("signoff_dir")
     parser.add_argument("outlines")
     parser.add_argument("--top-odb", required=True)
+    parser.add_argument("--rules", default="M4.S.2,M4.W.3")
     parser.add_argument("--tolerance", type=float, default=0.01)
     parser.add_argument("--listed", type=int, default=10)
     arguments = parser.parse_args()
@@ -121,6 +122,9 @@ def main():
     for path in (report_path, violations_path, arguments.outlines, arguments.top_odb):
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+    explained_rules = sorted(rule for rule in arguments.rules.split(",") if rule)
+    if not explained_rules:
+        fail("no rule is named as explained")
 
     partitions, srams = read_outlines(arguments.outlines)
     rules, status, inputs = counted_rules(report_path)
@@ -132,35 +136,42 @@ def main():
         fail(f"no marker of {violations_path} belongs to the counted rules {' '.join(sorted(rules))}")
 
     # classification
-    on_sram = collections.Counter()
+    # Only the SRAM pin rules count as explained, and only inside an SRAM
+    # outline: the top's own wires over an SRAM run on M6 and above.
+    explained = collections.Counter()
     per_rule = collections.Counter()
     per_partition = collections.Counter()
-    elsewhere = []
+    unexplained = []
     for rule, box in markers:
         per_rule[rule] += 1
         hit = next((name for name, outline in srams if inside(box, outline, arguments.tolerance)), None)
-        if hit:
-            on_sram[rule] += 1
+        if hit and rule in explained_rules:
+            explained[rule] += 1
             per_partition[hit.split("/")[0]] += 1
             continue
-        area = next((name for name, outline in partitions if inside(box, outline, 0.0)), "top")
-        elsewhere.append((rule, box, area))
+        if hit:
+            area = f"on SRAM {hit}"
+        else:
+            area = "in " + next((name for name, outline in partitions if inside(box, outline, 0.0)), "top")
+        unexplained.append((rule, box, area))
 
-    print(f"drc-sram: {len(srams)} SRAM outlines in {len(partitions)} partitions, tolerance {arguments.tolerance:g} um")
-    print(f"{'rule':<12} {'report':>8} {'read':>8} {'on SRAM':>8} {'elsewhere':>9}")
+    pin_rules = " or ".join(explained_rules)
+    print(f"drc-sram: {len(srams)} SRAM outlines in {len(partitions)} partitions, tolerance {arguments.tolerance:g} um, "
+          f"explained rules {' '.join(explained_rules)}")
+    print(f"{'rule':<12} {'report':>8} {'read':>8} {'on SRAM':>8} {'other':>9}")
     for rule in sorted(rules):
-        print(f"{rule:<12} {rules[rule]:>8} {per_rule[rule]:>8} {on_sram[rule]:>8} {per_rule[rule] - on_sram[rule]:>9}")
-    print(f"{'all':<12} {sum(rules.values()):>8} {len(markers):>8} {sum(on_sram.values()):>8} {len(elsewhere):>9}")
+        print(f"{rule:<12} {rules[rule]:>8} {per_rule[rule]:>8} {explained[rule]:>8} {per_rule[rule] - explained[rule]:>9}")
+    print(f"{'all':<12} {sum(rules.values()):>8} {len(markers):>8} {sum(explained.values()):>8} {len(unexplained):>9}")
     print("on SRAM by partition: " + " ".join(f"{name} {per_partition[name]}" for name, _ in partitions))
 
     for rule in sorted(rules):
         if per_rule[rule] != rules[rule]:
             fail(f"{violations_path} holds {per_rule[rule]} {rule} markers, {report_path} counts {rules[rule]}")
-    if elsewhere:
-        for rule, box, area in elsewhere[:arguments.listed]:
-            print(f"elsewhere {rule} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} in {area}")
-        fail(f"{len(elsewhere)} of {len(markers)} counted markers lie on no SRAM")
-    print(f"drc-sram: PASS, all {len(markers)} counted markers lie on an SRAM")
+    if unexplained:
+        for rule, box, area in unexplained[:arguments.listed]:
+            print(f"unexplained {rule} {box[0]:.3f} {box[1]:.3f} {box[2]:.3f} {box[3]:.3f} {area}")
+        fail(f"{len(unexplained)} of {len(markers)} counted markers are not {pin_rules} markers on an SRAM")
+    print(f"drc-sram: PASS, all {len(markers)} counted markers are {pin_rules} markers on an SRAM")
 
 
 main()

@@ -47,7 +47,7 @@ Open:
 
 ### Fault of the sign-off command
 
-At the top, `signoff` takes the SRAMs inside the partitions' GDS as empty cells, though at the partition level it takes each as its LEF pins. The vias onto those pins then stand alone in the top's DRC run and give all of its remaining markers. The item stays open in signoff/pending under a row whose reason starts with 'tool:'. In its place stand the partition's own `signoff` DRC on the same GDS file, which passes, and `make drc-sram`, which places every marker that the top's DRC counts on a partition's SRAM and fails on a marker anywhere else (runs/drc_sram.rst).
+At the top, `signoff` takes the SRAMs inside the partitions' GDS as empty cells, though at the partition level it takes each as its LEF pins. The vias onto those pins then stand alone in the top's DRC run and give all of its remaining markers. The two rules of those markers, M4.W.3 and M4.S.2, stay open in signoff/pending under rows whose reasons start with 'tool:', and any other rule that the top's DRC fails fails sign-off. In their place stand the partition's own `signoff` DRC on the same GDS file, which passes, and `make drc-sram`, which passes only while every marker that the top's DRC counts is an M4.W.3 or M4.S.2 marker inside a partition's SRAM outline, and fails on any other marker wherever it lies, an M6 or M7 marker over an SRAM included (runs/drc_sram.rst).
 
 ## Tools
 
