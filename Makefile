@@ -158,9 +158,11 @@ top-sources: top-eco
 # fails if any of them failed. The steps run in groups, SIGNOFF_JOBS groups
 # at a time, the steps of a group one after the other (a check's bad-input
 # run reads its good run's output, or writes into the same folder). The two
-# sign-off runs are groups of their own with their cores pinned; drc-sram
-# reads the top's DRC markers and ir-map both levels' power lists, so their
-# groups wait for both runs. The shared simulation models are built once
+# sign-off runs are groups of their own with their cores pinned. The top's
+# run waits for the partition's, because its levels and power checks read the
+# partition's finished report, and a run empties its folder when it starts.
+# drc-sram reads the top's DRC markers and ir-map both levels' power lists, so
+# their groups wait for both runs. The shared simulation models are built once
 # before any group starts. Each step's output comes out whole when it ends
 # (make -O), and every failed step is listed.
 
@@ -194,6 +196,7 @@ signoff: top-eco top-sources
 
 signoff-groups: $(addprefix signoff-group-,$(SIGNOFF_GROUPS))
 $(addprefix signoff-group-,$(SIGNOFF_GROUPS)): signoff-models
+signoff-group-top: signoff-group-slice
 signoff-group-drc signoff-group-ir: signoff-group-top signoff-group-slice
 
 signoff-models:
