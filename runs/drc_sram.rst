@@ -45,25 +45,44 @@ The earlier comparison in runs/top_route.rst, which placed the markers by the in
 On the layout of b729fb3 (the fifth ECO pass, working build, ``make drc-sram`` after ``signoff run signoff/ogm.toml --record``) the output is the same, line for line: 9,334 markers, all on the SRAMs.
 An earlier run of that pass with double-width wires on the east clock net, not kept, put 10 more markers off the SRAMs (8 M4.W.3 and 2 M6.W.3 at that net's wire ends, read from sign-off's own report; runs/top_closure.rst); the committed rule widens M4 to M7 by 2.5 times, which the deck allows.
 
+On the committed flow's ECO layout
+==================================
+
+``make signoff`` of commit 6aeb430 (this session's build, a new checkout with an empty build folder; runs/make_signoff_main.rst) ran ``make drc-sram`` on the top's sign-off output, after the pending list was narrowed to the rows ``ogm:drc:rule/M4.W.3`` and ``ogm:drc:rule/M4.S.2``.
+Sign-off's drc check failed exactly those two items (``OPEN drc 3 of 5 items passed``), with the same counts as release 1.0::
+
+  drc-sram: 64 SRAM outlines in 8 partitions, tolerance 0.01 um, explained rules M4.S.2 M4.W.3
+  rule           report     read  on SRAM     other
+  M4.S.2            108      108      108         0
+  M4.W.3           9226     9226     9226         0
+  all              9334     9334     9334         0
+  on SRAM by partition: u_slice0 810 u_slice1 1464 u_slice2 1130 u_slice3 1163 u_slice4 931 u_slice5 926 u_slice6 1394 u_slice7 1516
+  drc-sram: PASS, all 9334 counted markers are M4.S.2 or M4.W.3 markers on an SRAM
+
 Bad inputs
 ==========
 
-``make -f Makefile -f mk/drc_sram.mk drc-sram-bad`` passed, which means that both bad runs failed as expected.
+``make drc-sram-bad`` passed in the same run, which means that all three bad runs failed as expected.
 
 =====================================================  ===============================================================
 bad input                                              output
 =====================================================  ===============================================================
-the first M4.W.3 marker moved to (300, 130) um, in     ``elsewhere M4.W.3 300.000 130.000 300.000 130.096 in top``
-the spine between the two rows of partitions           ``drc-sram: FAIL, 1 of 9334 counted markers lie on no SRAM``
+the first M4.W.3 marker moved to (300, 130) um, in     ``unexplained M4.W.3 300.000 130.000 300.000 130.096 in top``
+the spine between the two rows of partitions           ``drc-sram: FAIL, 1 of 9334 counted markers are not M4.S.2 or
+                                                       M4.W.3 markers on an SRAM``
+one M6.W.3 marker and its failing rule added in the    ``unexplained M6.W.3 59.300 225.040 59.372 225.440 on SRAM
+middle of the first SRAM outline                       u_slice0/u_banks/g_buffer\[0\].g_bank\[0\].u_sram/u_ram``
+(tests/cases/drc_sram_m6_marker.py)                    ``drc-sram: FAIL, 1 of 9335 counted markers are not M4.S.2 or
+                                                       M4.W.3 markers on an SRAM``
 the sign-off folder without drc/violations.txt         ``drc-sram: FAIL, build/own/drc_sram-bad/missing/drc/
                                                        violations.txt is missing``
 =====================================================  ===============================================================
 
-Outside the make target, the check was also seen to fail on an unparsable marker line, a report without its drc check, a report whose drc check passes, markers with none of the counted rules, a missing and an unreadable top database, a partition database without SRAMs, a report hash that differs from the top database, and a marker moved into ``u_slice0`` off its SRAMs (reported ``in u_slice0``).
+Before the check was narrowed to the SRAM pin rules, it was also seen to fail, outside the make target, on an unparsable marker line, a report without its drc check, a report whose drc check passes, markers with none of the counted rules, a missing and an unreadable top database, a partition database without SRAMs, a report hash that differs from the top database, and a marker moved into ``u_slice0`` off its SRAMs (reported ``in u_slice0``).
 
 Not checked
 ===========
 
-Sign-off's deck ran on 416 of the die's 2,079 windows, so markers in the other windows are seen neither by sign-off nor by this check.
+Sign-off's deck ran on 416 of the die's 2,079 windows in every run recorded here, so markers in the other windows are seen neither by sign-off nor by this check.
 The check places markers and does not say why a marker arises. That the markers come from the vias onto the SRAM pins, and that the partition's own sign-off DRC passes on the same GDS file, rests on runs/top_route.rst and build/signoff/ogm_slice.
-The 305,999 markers of the stock rules are not classified.
+The markers of the stock rules are not classified (307,363 in 18 rules on the committed flow's ECO layout, 305,999 on release 1.0's).

@@ -144,3 +144,21 @@ flat-timing     PASS in all four sessions: slow func setup +8.89 ps, hold +17.89
 runs/ir_map_instances.tsv holds this ir-map run's table. The partition's own share is 0.511% (0.502% in the earlier table, with a partition power of 23.743 mW read from its recorded sign-off run now); the cause of that difference was not traced.
 The bad-input targets of these checks were not rerun on this layout.
 
+
+On the committed flow's ECO layout
+==================================
+
+``make signoff`` of commit 6aeb430 (build C, runs/make_signoff_main.rst) ran every check on the final netlists and databases, each also on its bad input.
+The Vt mix is now also read from both levels' final databases and summed over the whole design (``make vt-mix-final``), since every repair after placement may size to SLVT:
+
+==================  ==================================================================================
+check               result
+==================  ==================================================================================
+vt-mix              PASS, SLVT 7,793 of the placed partition's 28,175 cells (27.66%)
+vt-mix-final        PASS, SLVT 7,813 of the final partition's 32,519 cells (24.03%), 2,267 of the top's
+                    own 16,944 (13.38%), 64,771 of the whole design's 277,096 (23.37%)
+drc-sram            PASS, all 9,334 counted markers are M4.W.3 or M4.S.2 markers on an SRAM
+flat-timing         PASS; fast func hold +0.64 ps, fast shift hold +0.62 ps, slow func setup +10.41 ps
+==================  ==================================================================================
+
+Its bad inputs swap every RVT and LVT cell of a final database to SLVT: the partition alone fails at 100.00%, the top's own cells alone at 100.00%, and the unchanged top over the swapped partition fails on the whole design at 94.70% while the top's own cells pass.
