@@ -73,7 +73,8 @@
       "+test=bist",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=capture +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/plan.rst",

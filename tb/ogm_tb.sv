@@ -151,6 +151,15 @@ module ogm_tb;
   longint frozen_cycles = 0;
   longint capture_pulses = 0;
 
+  // each domain's capture pulses in the capture tests, by test_atspeed: the core's pulses a capture and
+  // whether the register side pulsed, -1 before the test at that value
+  int core_capture_pulses[2] = '{-1, -1};
+  int register_capture_pulsed[2] = '{-1, -1};
+
+  // a variable that nothing sets shows how the simulator started the run: zeros, ones or random values.
+  // The capture enables start the same way, since at RTL only the scan chain would load them.
+  logic [63:0] start_probe;
+
   offer_t evidence_queue[$];
   offer_t odometry_queue[$];
   offer_t path_queue[$];
@@ -1554,6 +1563,19 @@ module ogm_tb;
     $display("test mode, test_atspeed %b: %0d core pulses a capture, register side pulsed %b, read over in capture %0d",
              atspeed, core_pulses, register_enabled, register_done);
 
+    // the capture enables keep their value through both capture tests, so at speed a domain has twice the
+    // pulses that it had at test_atspeed 0, or none in both
+    core_capture_pulses[atspeed] = core_pulses;
+    register_capture_pulsed[atspeed] = int'(register_enabled);
+    if (core_capture_pulses[0] >= 0 && core_capture_pulses[1] >= 0 &&
+        core_capture_pulses[1] != 2 * core_capture_pulses[0])
+      fail($sformatf("the core has %0d pulses a capture at speed and %0d at test_atspeed 0, expected twice as many",
+                     core_capture_pulses[1], core_capture_pulses[0]));
+    if (register_capture_pulsed[0] >= 0 && register_capture_pulsed[1] >= 0 &&
+        register_capture_pulsed[1] != register_capture_pulsed[0])
+      fail($sformatf("the register side pulsed %0d at speed and %0d at test_atspeed 0, with the same capture enable",
+                     register_capture_pulsed[1], register_capture_pulsed[0]));
+
     switch_test_mode(1'b0);
     test_atspeed = 1'b0;
     capturing = 1'b0;
@@ -1722,6 +1744,24 @@ module ogm_tb;
     // capture pulses in test mode, one and then two at speed
     capture_test(1'b0);
     capture_test(1'b1);
+    check_touched_columns(4);
+  endtask
+
+  // the capture tests alone, for the run that starts every variable at one (+verilator+rand+reset+1), so
+  // that the capture enables are 1 and both domains pulse; from zeros they would be 0 and no pulse would come
+  task automatic test_capture();
+    if (start_probe === '0)
+      fail("the capture run starts from zeros, so its capture enables are 0 and it shows no capture pulse");
+    capture_test(1'b0);
+    capture_test(1'b1);
+    if (start_probe === '1) begin
+      if (core_capture_pulses[0] != 1 || register_capture_pulsed[0] != 1)
+        fail($sformatf("from an all-ones start the core has %0d pulses a capture and the register side pulsed %0d, expected 1 and 1",
+                       core_capture_pulses[0], register_capture_pulsed[0]));
+    end
+    else if (start_probe !== '0)
+      $display({"capture run from a random start: at speed the core is held to twice its pulses at ",
+                "test_atspeed 0 and the register side to the same pulse"});
     check_touched_columns(4);
   endtask
 
@@ -1921,6 +1961,7 @@ module ogm_tb;
       "resets": test_resets();
       "registers": test_registers();
       "bist": test_bist();
+      "capture": test_capture();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
