@@ -1760,8 +1760,7 @@ module ogm_tb;
                        core_capture_pulses[0], register_capture_pulsed[0]));
     end
     else if (start_probe !== '0)
-      $display({"capture run from a random start: at speed the core is held to twice its pulses at ",
-                "test_atspeed 0 and the register side to the same pulse"});
+      $display("capture run from a random start: the pulse counts are held to each other");
     check_touched_columns(4);
   endtask
 
