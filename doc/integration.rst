@@ -372,7 +372,7 @@ register-side capture start     ``scan_in[0]``    146
 ==============================  ================  ======
 
 ``test_atspeed`` is a static setting. It only selects which bit of each pulse register opens the gate, and it is constrained by a 1 ns maximum delay from its port.
-The bench's ``registers`` run ends with 20 captures in test mode at each value of ``test_atspeed``, each checking the results and register accesses that the pulses move (runs/bench.rst). That run passes in sign-off's gate simulation of the final netlist from three random starts and from all ones (release build).
+The bench's ``registers`` run ends with 20 captures in test mode at each value of ``test_atspeed``, each checking the results and register accesses that the pulses move (runs/bench.rst). Its runs start from zeros, in which both capture enables are 0, so the ``capture`` run repeats those captures from a start of all ones, in which both domains pulse, and requires one core pulse a capture at ``test_atspeed`` 0 and two at speed. Both runs pass in sign-off's gate simulation of the synthesized and the final netlist from three random starts and from all ones (runs/make_signoff_capture.rst).
 
 Memory BIST
 ===========

@@ -2,19 +2,18 @@
 Bench, coverage and mutants
 ===========================
 
-The bench and the function checks were run on the RTL of commit 5380f63, the current RTL, with ``signoff run --only lock,design,bench`` (``-j 2``) and ``--only mutants,coverage`` (``-j 3``) at both levels.
-The bench is that of the change that adds exact copies to the lane sweep (below).
-Gate simulation (``--only gatesim``, ``-j 3``) was last run with the bench before that change, which differs only in the ``rotation`` run, and has not been run with this one.
+The bench and the function checks were last run by ``make signoff`` on the RTL of commit 5380f63, the current RTL, with the bench of commit 0b04574 at the top (runs/make_signoff_capture.rst).
+That bench adds the ``capture`` run (below) to the lane sweep's; the partition's runs do not include it.
 The partition is tested where it stands, through the top's bench (instances ``dut.u_slice0`` to ``dut.u_slice7``).
 Since commit 1064440 the partition's configuration also has a bench of the partition alone (tests/ogm_slice_tb.sv, below), which counts for the partition's coverage and mutants but not at a release.
 
 ======================  ============  =============  ==============================================
 check                   ogm           ogm_slice      note
 ======================  ============  =============  ==============================================
-bench                   16 of 16      14 of 14       eleven runs, 470 us simulated in all
+bench                   17 of 17      14 of 14       twelve runs at the top, eleven at the partition
 coverage                pass          pass           lines and branches at least 90%
 mutants                 pass          pass           survivors below
-gatesim                 22 of 22      22 of 22       bench of d3191d5, synthesized and final netlists
+gatesim                 24 of 24      22 of 22       synthesized and final netlists
 ======================  ============  =============  ==============================================
 
 The workload run printed::
@@ -28,23 +27,25 @@ and ``bench_warp_cycles=1024``.
 =========  ===================================  ==========  =========================  =====================
 level      folder                               bench       all                        control
 =========  ===================================  ==========  =========================  =====================
-ogm        tbh5.top.bench, tbh5.top.mutants     16 of 16    27 of 30, 90.0 %           19 of 20, 95 %
-ogm_slice  tbh5.slice.bench, .slice.mutants     14 of 14    29 of 30, 96.7 %           17 of 20, 85 %
+ogm        build/signoff/ogm                    17 of 17    27 of 30, 90.0 %           19 of 20, 95 %
+ogm_slice  build/signoff/ogm_slice              14 of 14    29 of 30, 96.7 %           17 of 20, 85 %
 =========  ===================================  ==========  =========================  =====================
 
-The command's summary lines::
+The command's summary lines (``make signoff``, the two runs)::
 
-    PASS  bench        16 of 16 items passed, 158 s      (ogm, tbh5.top.bench)
-    PASS  coverage     3 of 3 items passed, 272 s        (ogm, tbh5.top.mutants)
-    PASS  mutants      2 of 2 items passed, 760 s
-    PASS  gatesim      22 of 22 items passed, 305 s      (ogm, tbh4.top.gatesim, bench of d3191d5)
-    PASS  bench        14 of 14 items passed, 146 s      (ogm_slice, tbh5.slice.bench)
-    PASS  coverage     3 of 3 items passed, 274 s        (ogm_slice, tbh5.slice.mutants)
-    PASS  mutants      2 of 2 items passed, 419 s
-    PASS  gatesim      22 of 22 items passed, 406 s      (ogm_slice, tbh4.slice.gatesim, bench of d3191d5)
+    PASS  bench        17 of 17 items passed, 486 s      (ogm)
+    PASS  gatesim      24 of 24 items passed, 719 s
+    PASS  coverage     3 of 3 items passed, 677 s
+    PASS  mutants      2 of 2 items passed, 1603 s
+    PASS  bench        14 of 14 items passed, 1501 s     (ogm_slice)
+    PASS  coverage     3 of 3 items passed, 1783 s
+    PASS  gatesim      22 of 22 items passed, 1981 s
+    PASS  mutants      2 of 2 items passed, 2106 s
 
-Coverage at the top is 100 % of lines (955 of 955) and 99.254 % of branches (399 of 402), and at the partition 100 % of both (329 lines, 96 branches).
-At the partition one mutant of the draw (a macro's chip enable stuck at 1) was set aside by the command's rule for RAM pins and redrawn, as before.
+The times are those at which each check ended within its run, whose checks run side by side.
+
+Coverage at the top is 100 % of lines and 99.502 % of branches, and at the partition 100 % of both. The two branches that the top's runs miss are the ``else`` of ``if (output_free)`` in ``rtl/ogm_path.sv`` (line 102) and ``else if (next_pass)`` in ``rtl/ogm_xform.sv`` (line 100).
+At the partition the command set aside eight mutants of its draw by rule, without proof, and drew others, since each changes only a RAM's idle pins, unused reads or order of words, or scan mode.
 
 Partition bench
 ===============
@@ -197,17 +198,39 @@ Both domains sample ``rst_n`` only on their capture pulses, after the release, s
 
 The capture enables are scan registers that only the chain loads, so each one keeps the value that it started with.
 A domain therefore gets either no pulse in every capture or the full count in every one, and the bench accepts either but not a mix.
+Because the enables do not change between the two tests, the core must have twice as many pulses a capture at speed as at ``test_atspeed`` 0, and the register side must pulse at both or at neither.
 The tests check the following:
 
 - No output of either domain moves while ``rst_n`` is low.
 - The core takes exactly one result for each capture pulse, one or two in a capture, as long as results wait, and each result matches the model.
 - ``reg_ack`` falls at the register side's first capture pulse, after which a read of SATURATION is stepped through the handshake and returns 00007F80.
 - After test mode, CYCLE has counted the capture pulses and no edge of the stopped clock, to within one cycle of the count read before test mode.
+- The core's pulse count at speed is twice that at ``test_atspeed`` 0, and the register side's is the same at both.
 
-From zeros every capture enable starts low, so the bench run sees no pulse.
-The mutant runs start from all ones and see one core pulse per capture (two at speed).
-Gate simulation of this bench passes at the top (above) and at the partition (build/signoff/tbh4.slice.gatesim), on the synthesized and the final netlists.
+The bench runs start every variable at zero, so in the ``registers`` run both capture enables are 0 and no pulse comes.
+The ``capture`` run (``+test=capture +verilator+rand+reset+1``) makes the same two tests from a start of all ones, in which both enables are 1.
+It requires one core pulse a capture at ``test_atspeed`` 0 and a pulse of the register side, and with the check above two core pulses at speed.
+It fails when it finds that it started from zeros, which a variable that nothing sets shows, and from a random start it keeps only the checks that hold for either value of an enable.
+
 The capture tests catch two mutants of the top's draw: the core's capture enable inverted (``rtl/ogm_occ.sv:28``) and the core reset into the register side inverted (``rtl/ogm_test.sv:30``).
+The at-speed window (``rtl/ogm_occ.sv:49``, ``~pulse_shift[4]``) is not in the draw.
+A scratch copy of commit 4076f83 with ``~pulse_shift[5]`` there fails the ``capture`` run alone (``signoff run --only lock,design,bench``, 16 of 17 items)::
+
+    test mode, test_atspeed 0: 1 core pulses a capture, register side pulsed 1, read over in capture 12
+    ERROR at 4765.0 ns (cycle 4765): a core port output moves while rst_n is low in capture 0
+    test mode, test_atspeed 1: 0 core pulses a capture, register side pulsed 0, read over in capture -1
+    ERROR at 7364.0 ns (cycle 7364): the core has 0 pulses a capture at speed and 1 at test_atspeed 0, expected twice as many
+    BENCH FAIL: 10 errors in test capture
+
+The same copy with the bit read as 0 (``~1'b0``) fails the same run the same way.
+On commit 0b04574 the bench passes 17 of 17 items (``signoff run --only lock,design,bench``, 190 s), and its ``capture`` run prints::
+
+    test mode, test_atspeed 0: 1 core pulses a capture, register side pulsed 1, read over in capture 12
+    test mode, test_atspeed 1: 2 core pulses a capture, register side pulsed 1, read over in capture 7
+    BENCH PASS
+
+That run's bench binary, started with ``+test=capture`` alone, stops at the zero-start check ("the capture run starts from zeros", ``BENCH FAIL``).
+From random starts (``+verilator+rand+reset+2``, seeds 2 to 9) it passes, with the core enabled in six of the eight and the register side in one.
 
 Survivors
 =========

@@ -53,6 +53,8 @@ ogm            (j)        ECO, GDS        +12.3    0         +11.8   0         -
 ogm            1f17122    ECO, GDS        +10.4    0         +7.8    0         --      --               top_clock_tree.rst
 ogm_slice      6aeb430    routed, GDS     +41.5    0         +17.8   0         0       3,960            make_signoff_main.rst
 ogm            6aeb430    ECO, GDS        +10.4    0         +7.8    0         9,334   2,304 (top own)  make_signoff_main.rst
+ogm_slice      0b04574    routed, GDS     +41.5    0         +17.8   0         0       3,960            make_signoff_capture.rst
+ogm            0b04574    ECO, GDS        +10.4    0         +7.8    0         9,334   2,304 (top own)  make_signoff_capture.rst
 =============  =========  ==============  =======  ========  ======  ========  ======  ===============  ==========================
 
 A dash is a figure that the stage does not give; (a) is the RTL shortly before 5b89eb7, not committed; (b) is commit 29bed69 with the partition views from its placed database.
@@ -71,3 +73,4 @@ The 2d22142 row is the first round's repair (``eco``'s changes) routed again alo
 (i) is the second round's working build ``rtrial``: the clock tree database of (h) routed with resistance-aware layer assignment (the setting of 47ef9cf), the flow's own figures. The 47ef9cf row is that layout after the one-pass ECO of 47ef9cf (variant ``rtrial_eco4``), with sign-off's slack check alone (``--only slack,clocks``); DRC, power and IR are in runs/top_clock_tree.rst where they were run.
 (j) is ``make top-eco`` of the committed flow (47ef9cf; again from 1f17122, whose flow files are the same, in a fresh clone on a machine set up anew, with the same databases at every step, the ECO's final one included), the flow's own figures; its ECO row is the final report of both builds. The 1f17122 row is that layout (build B, the flow files of 47ef9cf) with sign-off's slack check alone (``--only slack,clocks``); its hold figure is shift mode at FF.
 The 6aeb430 rows are ``make signoff`` of the committed flow in a new checkout with an empty build folder (build C, the same databases as builds A and B), with the top's ``signoff run`` made again after the partition's; the top is SIGNOFF OPEN on its two DRC 'tool:' rows alone.
+The 0b04574 rows are the grouped ``make signoff`` run whole on build D (the same databases as build C) with the bench's ``capture`` run; the top is again SIGNOFF OPEN on its two DRC 'tool:' rows alone.

@@ -134,6 +134,6 @@ The top's sign-off, which times the partitions by their views with OCV, finds no
 Not run or not checked
 ======================
 
-- The grouped ``make signoff`` in its corrected order, whole, and so its time.
+- The grouped ``make signoff`` in its corrected order, whole, and so its time (run since on the same databases, runs/make_signoff_capture.rst).
 - ``signoff run --release`` at either level on this build.
 - The margin of fast hold across the partition boundary in flat timing (+0.64 ps) is not restored.

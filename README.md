@@ -14,7 +14,7 @@ Its figures are in runs/release_1_0.rst, and the table below gives main's. Relea
 The partition's picture is doc/pictures/ogm_slice_route.png; hand-off and integration notes are in doc/integration.rst.
 
 Since release 1.0, main moves the top's systematic ECO fixes into the stages that cause them: the clock tree step designs the port registers' branches, the clock tree and global route steps repair shift-mode hold, the global route assigns layers by resistance, and the ECO after routing is one pass of residual repair (runs/top_clock_tree.rst). The partition, the RTL and the constraints are unchanged.
-That flow has been built three times from synthesis with the same bytes at every step, the last time in a new checkout with an empty build folder, and `make signoff` on that build (commit 6aeb430, runs/make_signoff_main.rst) gives SIGNOFF PASS for the partition and SIGNOFF OPEN for the top with only its two DRC 'tool:' rows open; every project check passes. The top's `signoff run` in that run was made again after the partition's, in the order that the Makefile now keeps (23c51bd). No release has been made of main.
+That flow has been built three times from synthesis with the same bytes at every step, the last time in a new checkout with an empty build folder, and `make signoff` on that build (commit 6aeb430, runs/make_signoff_main.rst) gives SIGNOFF PASS for the partition and SIGNOFF OPEN for the top with only its two DRC 'tool:' rows open; every project check passes. The top's `signoff run` in that run was made again after the partition's, in the order that the Makefile now keeps (23c51bd). `make signoff` then ran whole in that order on the same databases with the bench's `capture` run added (commit 0b04574, runs/make_signoff_capture.rst), in 1 h 46 min, with the same result and figures. No release has been made of main.
 
 ## Targets and results
 
@@ -38,13 +38,12 @@ Figures of paths that touch the SRAMs are estimates, because the SRAM ships a ty
 
 ## Status
 
-Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record; the RTL of both levels, frozen at ce3e384 with the two later changes listed in doc/plan.rst; the self-checking bench, eleven runs passing at both levels with the mutant bars met, and a bench of the partition alone at its own pins (runs/bench.rst); the partition, signed off; the top's floorplan, power grid from the bumps, sixteen scan chains, clock tree balanced to the partitions' registers, routing, GDS and scripted ECO; the timing views of the partition with its OCV derate and its input setup tabled by the edge at the pin, which the top's flow and sign-off read; the port budgets' reference, the same in sign-off and flat timing; flat timing across the partition boundary; repeatable builds at a fixed thread count (the release build wrote every database that the earlier clean build recorded, byte for byte); `make handoff` and the project's own checks; release 1.0.
+Closed: the specification (doc/plan.rst, doc/interface.rst) and its review record; the RTL of both levels, frozen at ce3e384 with the two later changes listed in doc/plan.rst; the self-checking bench, twelve runs passing at the top and eleven at the partition with the mutant bars met, and a bench of the partition alone at its own pins (runs/bench.rst); the partition, signed off; the top's floorplan, power grid from the bumps, sixteen scan chains, clock tree balanced to the partitions' registers, routing, GDS and scripted ECO; the timing views of the partition with its OCV derate and its input setup tabled by the edge at the pin, which the top's flow and sign-off read; the port budgets' reference, the same in sign-off and flat timing; flat timing across the partition boundary; repeatable builds at a fixed thread count (the release build wrote every database that the earlier clean build recorded, byte for byte); `make handoff` and the project's own checks; release 1.0.
 
 Open:
 - The top's DRC on its 'tool:' row (below). For this reason `signoff run --release` fails at the top (`SIGNOFF FAIL ogm ... failed: drc`), where nothing may be open, and passes at the partition (runs/release_1_0.rst).
 - No release of main's flow is made, and `signoff run --release` has not been run on it. Its ECO is one pass (2 repair buffers, 28 shift-mode hold buffers for margin, 33 resized cells, 142 nets).
 - Flat timing's fast hold passes with +0.64 ps on the partitions' query outputs into the top's reduction, below release 1.0's +4.76 ps; the top's sign-off against the views reads those paths at least 7 ps better (runs/make_signoff_main.rst).
-- The grouped `make signoff` has not been run whole in its corrected order (the top's sign-off after the partition's), so its time is not known; the run of runs/make_signoff_main.rst took 1 h 18 min with the two runs side by side and 40 min more for the top's run again.
 - Mutant survivors that no input defined by the specification reaches: top 3 of 30 and 1 of 20, partition 1 of 30 and 2 of 20 with its own bench (runs/bench.rst).
 
 ### Fault of the sign-off command
