@@ -210,7 +210,7 @@ The tests check the following:
 The bench runs start every variable at zero, so in the ``registers`` run both capture enables are 0 and no pulse comes.
 The ``capture`` run (``+test=capture +verilator+rand+reset+1``) makes the same two tests from a start of all ones, in which both enables are 1.
 It requires one core pulse a capture at ``test_atspeed`` 0 and a pulse of the register side, and with the check above two core pulses at speed.
-It fails when it finds that it started from zeros, which a variable that nothing sets shows, and from a random start it keeps only the checks that hold for either value of an enable.
+It fails when it finds that it started from zeros, which it reads from a variable that nothing sets, and from a random start it keeps only the checks that hold for either value of an enable.
 
 The capture tests catch two mutants of the top's draw: the core's capture enable inverted (``rtl/ogm_occ.sv:28``) and the core reset into the register side inverted (``rtl/ogm_test.sv:30``).
 The at-speed window (``rtl/ogm_occ.sv:49``, ``~pulse_shift[4]``) is not in the draw.
